@@ -1,0 +1,1 @@
+# cuc functional ECO on the routed database; none is applied to this revision

@@ -1,0 +1,53 @@
+# cuc block settings, by stage
+
+DESIGN_TOP = cuc_top
+MACROS = fakeram_256x64 fakeregfile_64x64
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE = constraints/cuc_func.sdc
+SHIFT_SDC_FILE = constraints/cuc_shift.sdc
+
+# floorplan
+CORE_WIDTH = 255.15
+CORE_HEIGHT = 170.1
+CORE_MARGIN = 2.16
+KEEPOUT_SHARE = 0.06
+KEEPOUT_CENTER = 0.68 0.68
+PIN_CHANNEL = 12
+TREE_BANKS ?= u_checker/u_walker/g_bank*.u_bank/u_macro
+DESCRIPTOR_BANKS ?= u_builder/g_desc*.u_bank/u_macro
+BITMAPS ?= u_tracker/port*.u_bitmap/u_macro
+DELAY_LINE ?= u_checker/g_line*.u_line/u_macro
+TREE_BANKS_EAST = 2
+MACRO_HALO = 1.08
+
+# routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
+# pins
+WEST_PINS = cp_* up_*
+EAST_PINS = sm_*
+SOUTH_PINS = ahb_* scan_* test_mode core_clk fab_clk core_rst_n fab_rst_n
+HOR_PIN_LAYERS = M4 M6
+VER_PIN_LAYERS = M5 M7
+
+# placement
+PLACE_DENSITY = 0.60
+
+# scan: one clock per chain, and the synchronizer stages that must not end a chain
+SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk fab_clk
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SYNC_FIRST_STAGES = */stage1*
+SCAN_ENABLE_FANOUT = 24
+
+# floorplan and scan targets held by the check
+UTILIZATION_RANGE ?= 0.45 0.60
+LIMITS_FILE = signoff/cuc.limits.toml
+
+BLOCK_SETTINGS = DESIGN_TOP SDC_FILE SHIFT_SDC_FILE CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_SHARE \
+    KEEPOUT_CENTER PIN_CHANNEL TREE_BANKS DESCRIPTOR_BANKS BITMAPS DELAY_LINE TREE_BANKS_EAST MACRO_HALO \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER WEST_PINS EAST_PINS SOUTH_PINS HOR_PIN_LAYERS VER_PIN_LAYERS \
+    PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_ENABLE SCAN_IN SCAN_OUT SYNC_FIRST_STAGES SCAN_ENABLE_FANOUT
+export $(BLOCK_SETTINGS) UTILIZATION_RANGE LIMITS_FILE

@@ -1,0 +1,30 @@
+# Design repair and detailed placement, with the placement reports
+
+source $::env(FLOW_LIB)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set reports $::env(REPORT_DIR)
+report_checks -path_delay max -group_path_count 1 -format end -digits 1 > $reports/place_summary.txt
+report_checks -path_delay min -group_path_count 1 -format end -digits 1 >> $reports/place_summary.txt
+report_tns -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_worst_slack -max -digits 1 > $reports/place_timing.txt
+report_tns -digits 1 >> $reports/place_timing.txt
+report_worst_slack -min -digits 1 >> $reports/place_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/place_timing.txt
+report_checks -path_delay min -digits 1 >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
+report_design_area > $reports/place_area.txt
+report_cell_usage >> $reports/place_area.txt
+check_setup -verbose > $reports/place_check_setup.txt
+
+source $::env(FLOW_LIB)/save.tcl

@@ -1,0 +1,319 @@
+# Floorplan and scan targets on a placed DEF
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc result {ok name detail} {
+    global passed failed
+    if {$ok} {
+        puts "PASS $name: $detail"
+        incr passed
+    } else {
+        puts "FAIL $name: $detail"
+        incr failed
+    }
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc plain_name {object} {
+    string map {\\ ""} [$object getName]
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# keep-out
+set keepout ""
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+        set keepout [$blockage getBBox]
+    }
+}
+if {$keepout eq ""} {
+    result 0 keepout "no hard placement blockage"
+    set keepout_area 0
+} else {
+    set side_x [microns [$keepout getDX]]
+    set side_y [microns [$keepout getDY]]
+    set keepout_area [expr {$side_x * $side_y}]
+    set share [expr {$keepout_area / $core_area}]
+    lassign $::env(KEEPOUT_CENTER) want_x want_y
+    set centre_x [expr {[microns [expr {[$keepout xMin] + [$keepout xMax] - 2 * [$core xMin]}]] / 2 / [microns [$core dx]]}]
+    set centre_y [expr {[microns [expr {[$keepout yMin] + [$keepout yMax] - 2 * [$core yMin]}]] / 2 / [microns [$core dy]]}]
+    result [expr {abs($side_x - $side_y) < 0.5}] keepout_square [format "%.2f x %.2f um" $side_x $side_y]
+    result [expr {abs($share - $::env(KEEPOUT_SHARE)) < 0.002}] keepout_size [format "%.2f%% of the core" [expr {100 * $share}]]
+    result [expr {abs($centre_x - $want_x) < 0.005 && abs($centre_y - $want_y) < 0.005}] keepout_position \
+        [format "centre at %.3f, %.3f of the core" $centre_x $centre_y]
+
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
+            && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+            lappend covered [[$box getTechLayer] getName]
+        }
+    }
+    set missing {}
+    foreach layer [[$block getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+            lappend missing [$layer getName]
+        }
+    }
+    result [expr {![llength $missing]}] keepout_routing "layers without a blockage: [expr {[llength $missing] ? $missing : {none}}]"
+
+    set inside {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+            lappend inside [plain_name $inst]
+        }
+    }
+    result [expr {![llength $inside]}] keepout_empty "[llength $inside] instances inside"
+
+    set grid_inside 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax]
+                    && [$shape yMax] > [$keepout yMin] && [$shape yMin] < [$keepout yMax]} {
+                    incr grid_inside
+                }
+            }
+        }
+    }
+    result [expr {$grid_inside == 0}] keepout_grid "$grid_inside power grid shapes inside"
+}
+
+# utilization: cells and macros over the core less the keep-out
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {$cell_area / ($core_area - $keepout_area)}]
+lassign $::env(UTILIZATION_RANGE) low high
+result [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%%, allowed %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# macro orientation and face-to-face pairs
+set bad {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        lappend bad "[plain_name $inst] [$inst getOrient]"
+    }
+}
+result [expr {![llength $bad]}] macro_orientation "[llength $macros] macros, not in R0, MY, MX or R180: [expr {[llength $bad] ? $bad : {none}}]"
+
+set unpaired {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64" || [$inst getOrient] ne "MY"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set partner ""
+    foreach other $macros {
+        set other_box [$other getBBox]
+        set gap [microns [expr {[$other_box xMin] - [$box xMax]}]]
+        if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] && abs($gap - $::env(PIN_CHANNEL)) < 0.5} {
+            set partner $other
+        }
+    }
+    if {$partner eq ""} {
+        lappend unpaired [plain_name $inst]
+    }
+}
+set srams [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] fakeram_256x64]]
+result [expr {![llength $unpaired] && $srams > 0}] macro_pairs "$srams SRAMs, MY macros without an R0 partner across the channel: [expr {[llength $unpaired] ? $unpaired : {none}}]"
+
+# pins: side and layer
+set routing_layers {}
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+set top_index [lsearch $routing_layers $::env(MAX_ROUTING_LAYER)]
+set misplaced {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[matches_any $name $::env(WEST_PINS)]} {
+        set want west
+        set layers $::env(HOR_PIN_LAYERS)
+    } elseif {[matches_any $name $::env(EAST_PINS)]} {
+        set want east
+        set layers $::env(HOR_PIN_LAYERS)
+    } elseif {[matches_any $name $::env(SOUTH_PINS)]} {
+        set want south
+        set layers $::env(VER_PIN_LAYERS)
+    } else {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] <= [$die xMin]} {
+                set side west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set side east
+            } elseif {[$box yMin] <= [$die yMin]} {
+                set side south
+            } else {
+                set side north
+            }
+            if {$side ne $want || $layer ni $layers || [lsearch $routing_layers $layer] > $top_index} {
+                lappend misplaced "$name $side $layer"
+            }
+        }
+    }
+}
+result [expr {![llength $misplaced]}] pins "[llength [$block getBTerms]] ports, misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : {none}}]"
+
+# routing layers against the limits
+set limits [open $::env(LIMITS_FILE)]
+set top_layer ""
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+result [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] routing_layers \
+    "signals up to $::env(MAX_ROUTING_LAYER), limit $top_layer"
+
+# scan chains
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Loads of a net past the buffers and inverters that repair put in, as {pin object} or {port object}.
+proc loads_through_buffers {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {[matches_any [[$inst getMaster] getName] {BUF* INV* HB*}]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend loads {*}[loads_through_buffers [$output getNet]]
+            }
+        } else {
+            lappend loads [list pin $pin]
+        }
+    }
+    foreach port [$net getBTerms] {
+        lappend loads [list port $port]
+    }
+    return $loads
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(SCAN_FLOP_PREFIX)* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set lengths {}
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+    set want_clock [lindex $chain_clocks $index]
+    set port [$block findBTerm "$::env(SCAN_IN)\[$index\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set clocks {}
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+        set next ""
+        foreach load [loads_through_buffers $net] {
+            lassign $load kind object
+            if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+                set next [$object getInst]
+            } elseif {$kind eq "port" && [$object getName] eq "$::env(SCAN_OUT)\[$index\]"} {
+                set ended 1
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        incr length
+        dict incr scan_flops [$next getName]
+        lappend clocks [clock_root [$next findITerm CLK]]
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    lappend lengths $length
+    set clocks [lsort -unique $clocks]
+    set sync_end [expr {$last ne "" && [string match $::env(SYNC_FIRST_STAGES) [plain_name $last]]}]
+    result [expr {$ended && $length > 0 && $clocks eq [list $want_clock] && !$sync_end}] chain_$index \
+        "$length flops on [expr {[llength $clocks] ? $clocks : {no clock}}], [expr {$ended ? {reaches} : {does not reach}}] $::env(SCAN_OUT)\[$index\][expr {$sync_end ? {, ends on a synchronizer} : {}}]"
+}
+set unchained 0
+set repeated 0
+dict for {name count} $scan_flops {
+    if {$count == 0} {
+        incr unchained
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+result [expr {$unchained == 0 && $repeated == 0}] chain_cover \
+    "[dict size $scan_flops] scan flops, $unchained in no chain, $repeated in several"
+
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+set enable_fanout [llength [$enable_net getITerms]]
+result [expr {$enable_fanout <= 2 * $::env(SCAN_ENABLE_FANOUT)}] scan_enable_tree "$::env(SCAN_ENABLE) drives $enable_fanout pins"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}
