@@ -18,7 +18,9 @@ read_verilog -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
 link_design $env(DESIGN_TOP)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort medium
+# The stages guide the equivalence check of the netlist.
+file delete -force $env(SYNTH_STAGES)
+synthesize -effort medium -stages $env(SYNTH_STAGES)
 report_results
 report_cell_usage -flat
 
