@@ -3,7 +3,7 @@
 // U-plane PRB is checked against the intervals that cover it, gets its beams
 // and goes to the symbol memory, or is dropped and counted.
 module cuc_top #(
-    parameter N_SECTIONS = 32
+    parameter N_SECTIONS = 24
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
