@@ -12,6 +12,9 @@ LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 STAMP_DIR = $(BUILD_DIR)/stamps
 THREADS = 4
+comma = ,
+empty =
+space = $(empty) $(empty)
 
 include $(BLOCK_DIR)/setup.mk
 include $(FLOW_LIB)/asap7.mk
@@ -67,10 +70,44 @@ $(eval $(call layout_stage,pdn,taps,$(BLOCK_DIR)/pdn.tcl))
 $(eval $(call layout_stage,pins,pdn,))
 $(eval $(call layout_stage,global_place,pins,))
 $(eval $(call layout_stage,scan_stitch,global_place,))
-$(eval $(call layout_stage,detail_place,scan_stitch,))
+$(eval $(call layout_stage,repair,scan_stitch,))
+$(eval $(call layout_stage,detail_place,repair,))
 
-.PHONY: place check image ci versions clean
-place: detail_place
+.PHONY: place checks equiv check image ci versions clean
+place: detail_place checks
+
+# Placement, macro, supply and constraint checks. CHECK_DB and CHECK_SDC_<mode> can point them at other files.
+CHECK_DB ?= $(BUILD_DIR)/detail_place.odb
+CHECK_MODES = func shift
+CHECK_SDC_func ?= $(SDC_FILE)
+CHECK_SDC_shift ?= $(SHIFT_SDC_FILE)
+checks: $(if $(filter $(CHECK_DB),$(BUILD_DIR)/detail_place.odb),$(detail_place_STAMP))
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "checks: $(CHECK_DB)"
+	@failed=0; \
+	 CHECK_DB=$(CHECK_DB) $(PNR) $(FLOW_LIB)/check_layout.tcl > $(LOG_DIR)/checks_layout.log 2>&1 \
+	   || { grep -h -e '^FAIL' -e 'Error' $(LOG_DIR)/checks_layout.log; failed=1; }; \
+	 $(foreach mode,$(CHECK_MODES),CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode) CHECK_SDC=$(CHECK_SDC_$(mode)) \
+	   $(PNR) $(FLOW_LIB)/check_constraints.tcl > $(LOG_DIR)/checks_$(mode).log 2>&1 \
+	   || { grep -h -e '^FAIL' -e '^  ' -e 'Error' $(LOG_DIR)/checks_$(mode).log; failed=1; };) \
+	 exit $$failed
+
+# Equivalence of the placed netlist with the RTL. The checker refuses inputs in its working folder and paths
+# through a link, so it runs in the real folder with its inputs one level down.
+EQUIV_DIR = $(BUILD_DIR)/equiv
+equiv: $(detail_place_STAMP)
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/inputs
+	@echo "equiv: $(BUILD_DIR)/detail_place.odb"
+	@IN_DB=$(BUILD_DIR)/detail_place.odb NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
+	  $(PNR) $(FLOW_LIB)/equiv_netlist.tcl > $(LOG_DIR)/equiv_netlist.log 2>&1
+	@$(EQUIV_REFERENCE) $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
+	  > $(LOG_DIR)/equiv_reference.log 2>&1
+	@cp -rl $(SYNTH_STAGES) $(EQUIV_DIR)/inputs/stages
+	@$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@start=$$(date +%s); times=$$(realpath $(LOG_DIR))/times.txt; \
+	 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }; \
+	 tail -1 equiv.out; echo "equiv $$(( $$(date +%s) - start )) s" >> $$times
 
 # floorplan and scan targets on the placed layout
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
@@ -81,11 +118,30 @@ IMAGE ?= doc/$(DESIGN)_placed.png
 image: $(detail_place_STAMP)
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/detail_place.def IMAGE=$(IMAGE) $(OPENROAD) $(FLOW_LIB)/image.tcl
 
-# landing checks: sources, the placed layout's constraints and taps, floorplan and scan
+# Landing checks: sources, the flow through placement with its checks, equivalence, the placed
+# layout's constraints and taps, and the floorplan. Every step runs, and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-ci: check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def
+SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+CI_STEPS = sources place equiv early floorplan
+ci:
+	@passed=0; failed=0; \
+	 for step in $(CI_STEPS); do \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); result=passed; \
+	   else failed=$$((failed + 1)); result=FAILED; fi; \
+	   echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	 done; \
+	 echo "ci: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
+
+.PHONY: $(addprefix ci_,$(CI_STEPS))
+ci_sources:
+	$(SIGNOFF) --only lock,design,bench
+ci_place: place
+ci_equiv: equiv
+ci_early: place
+	$(SIGNOFF) --early $(BUILD_DIR)/detail_place.def
+ci_floorplan: check
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -401,7 +401,8 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Every access is a 32-bit
 word (``ahb_hsize`` = 2). A transfer of another size, to an unmapped address,
 or a write to a read-only register gets a two-cycle ERROR response and
-changes nothing. A write completes in its data phase with no wait state.
+changes nothing. A write to ``STREAM_CFG`` takes one wait state, in which its
+value is checked, and other writes complete with no wait state.
 
 .. list-table::
    :header-rows: 1

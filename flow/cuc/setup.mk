@@ -19,6 +19,7 @@ BITMAPS ?= u_tracker/port*.u_bitmap/u_macro
 DELAY_LINE ?= u_checker/g_line*.u_line/u_macro
 TREE_BANKS_EAST = 2
 MACRO_HALO = 1.08
+MACRO_ORIENTATIONS = R0 MY
 
 # routing layers
 MIN_ROUTING_LAYER = M2
@@ -34,6 +35,11 @@ VER_PIN_LAYERS = M5 M7
 # placement
 PLACE_DENSITY = 0.60
 
+# repair and reports
+# Setup repair aims this far past zero, which leaves room for the clock tree and the routed wires.
+SETUP_MARGIN = 120
+REPORT_PATH_COUNT = 50
+
 # scan: one clock per chain, and the synchronizer stages that must not end a chain
 SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk fab_clk
 SCAN_ENABLE = scan_en
@@ -42,6 +48,10 @@ SCAN_OUT = scan_out
 SYNC_FIRST_STAGES = */stage1*
 SCAN_ENABLE_FANOUT = 24
 
+# equivalence
+EQUIV_CLOCKS = core_clk fab_clk
+EQUIV_CONSTANTS = scan_en:0 test_mode:0
+
 # floorplan and scan targets held by the check
 UTILIZATION_RANGE ?= 0.45 0.60
 LIMITS_FILE = signoff/cuc.limits.toml
@@ -49,5 +59,5 @@ LIMITS_FILE = signoff/cuc.limits.toml
 BLOCK_SETTINGS = DESIGN_TOP SDC_FILE SHIFT_SDC_FILE CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_SHARE \
     KEEPOUT_CENTER PIN_CHANNEL TREE_BANKS DESCRIPTOR_BANKS BITMAPS DELAY_LINE TREE_BANKS_EAST MACRO_HALO \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER WEST_PINS EAST_PINS SOUTH_PINS HOR_PIN_LAYERS VER_PIN_LAYERS \
-    PLACE_DENSITY SCAN_CHAIN_CLOCKS SCAN_ENABLE SCAN_IN SCAN_OUT SYNC_FIRST_STAGES SCAN_ENABLE_FANOUT
-export $(BLOCK_SETTINGS) UTILIZATION_RANGE LIMITS_FILE
+    PLACE_DENSITY SETUP_MARGIN REPORT_PATH_COUNT SCAN_CHAIN_CLOCKS SCAN_ENABLE SCAN_IN SCAN_OUT SYNC_FIRST_STAGES SCAN_ENABLE_FANOUT
+export $(BLOCK_SETTINGS) MACRO_ORIENTATIONS UTILIZATION_RANGE LIMITS_FILE

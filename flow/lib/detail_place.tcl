@@ -1,11 +1,8 @@
-# Design repair and detailed placement, with the placement reports
+# Detailed placement, with the placement reports
 
 source $::env(FLOW_LIB)/open.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
-repair_design
-
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
@@ -23,8 +20,26 @@ report_worst_slack -min -digits 1 >> $reports/place_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $reports/place_timing.txt
 report_checks -path_delay min -digits 1 >> $reports/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -format end -digits 1 > $reports/place_paths.txt
 report_design_area > $reports/place_area.txt
 report_cell_usage >> $reports/place_area.txt
+
+# threshold voltage shares
+set cells 0
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    dict incr flavours [lindex [split [$master getName] _] end]
+}
+set area_report [open $reports/place_area.txt a]
+dict for {flavour count} $flavours {
+    puts $area_report [format "cells %-4s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $area_report
 check_setup -verbose > $reports/place_check_setup.txt
 
 source $::env(FLOW_LIB)/save.tcl

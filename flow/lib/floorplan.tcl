@@ -4,7 +4,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(LAYOUT_LIB_FILES) {
     read_liberty $lib
 }
 read_verilog $::env(SYNTH_NETLIST)

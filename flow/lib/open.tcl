@@ -1,6 +1,6 @@
 # Open the previous stage's database with the slow corner and the functional constraints
 
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(LAYOUT_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(IN_DB)
