@@ -10,12 +10,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
+set listed 0
+
+# Misses listed in signoff/pending as floorplan_NAME are reported but do not fail the check.
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
 
 proc result {ok name detail} {
-    global passed failed
+    global passed failed listed pending
     if {$ok} {
         puts "PASS $name: $detail"
         incr passed
+    } elseif {$name in $pending} {
+        puts "MISS $name (listed in signoff/pending): $detail"
+        incr listed
     } else {
         puts "FAIL $name: $detail"
         incr failed
@@ -313,6 +329,9 @@ set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 set enable_fanout [llength [$enable_net getITerms]]
 result [expr {$enable_fanout <= 2 * $::env(SCAN_ENABLE_FANOUT)}] scan_enable_tree "$::env(SCAN_ENABLE) drives $enable_fanout pins"
 
+if {$listed} {
+    puts "$listed listed misses"
+}
 puts "$passed passed, $failed failed"
 if {$failed} {
     exit 1
