@@ -3,8 +3,9 @@
 // four head registers hold the next nodes of the section in the window. In every
 // PRB cycle the window retires intervals that ended, admits the due heads, evicts
 // any interval that four others outlast and refills the heads from the queue.
-// Slots keep no order: the cover check a cycle later numbers them by their place
-// in the section's queue, which is start order, and assigns the beams.
+// Slots keep no start order: a matrix beside them records which of two slots was
+// admitted first, which is start order, and the cover check a cycle later numbers
+// them by it and assigns the beams.
 module cuc_active_window #(
     parameter N_SECTIONS = 32
 ) (
@@ -16,8 +17,7 @@ module cuc_active_window #(
     output reg              queue_room,
 
     input  wire [11:0]      push_mask,
-    input  wire [3:0]       push_count,
-    input  wire [12*59-1:0] push_data,
+    input  wire [12*62-1:0] push_data,
     input  wire             push_done,
     input  wire             close_done,
     output wire             section_ready,
@@ -26,10 +26,10 @@ module cuc_active_window #(
     input  wire [8:0]       section_prb,
 
     input  wire             in_valid,
+    input  wire             in_advance,
+    input  wire             in_release,
     input  wire             in_close,
     input  wire             in_first,
-    input  wire             in_last,
-    input  wire             in_section,
     input  wire             in_walked,
     input  wire [3:0]       in_reason,
     input  wire [4:0]       in_stream,
@@ -55,10 +55,11 @@ module cuc_active_window #(
     output reg  [8:0]       w_allocated
 );
 
-    localparam ENTRY_W = 59;
-    localparam SLOT_W = 47;
+    localparam ENTRY_W = 62;
+    localparam SLOT_W = 41;
     localparam DEPTH = ((4 * N_SECTIONS + 15) / 16) * 16;
     localparam ROWS = DEPTH / 16;
+    localparam BANK_ROWS = DEPTH / 4;
 
     localparam [3:0] REASON_NO_INTERVAL = 4'd10;
     localparam [3:0] REASON_UNCOVERED = 4'd11;
@@ -68,6 +69,7 @@ module cuc_active_window #(
     integer i;
     integer j;
     integer k;
+    integer n;
     genvar g;
 
     function [6:0] wrap;
@@ -96,12 +98,14 @@ module cuc_active_window #(
     reg  [5:0] section_count;
     reg  [5:0] walk_count;
 
-    wire       section_release = in_valid & in_last & in_section;
-    wire [6:0] tail_next = wrap({1'b0, tail} + {4'd0, push_count});
-    wire [7:0] used_next = used + {4'd0, push_count} - (section_release ? {2'd0, section_count} : 8'd0);
+    // Release and advance come from registers of their own, so the wide
+    // cover-stage fan-out of in_valid stays off the loop.
+    wire       section_release = in_release;
+    wire [6:0] tail_next = wrap({1'b0, tail} + {4'd0, push_before});
+    wire [7:0] used_next = used + {4'd0, push_before} - (section_release ? {2'd0, section_count} : 8'd0);
     wire [2:0] reserved_next = reserved + (reserve ? 3'd1 : 3'd0) - (push_done ? 3'd1 : 3'd0) - (close_done ? 3'd1 : 3'd0);
     wire [9:0] demand = {2'd0, used_next} + N_SECTIONS * ({7'd0, reserved_next} + 10'd1);
-    wire [5:0] walk_total = walk_count + {2'd0, push_count};
+    wire [5:0] walk_total = walk_count + {2'd0, push_before};
 
     // section entry counts, oldest first
     reg  [5:0] result_count [0:7];
@@ -193,188 +197,266 @@ module cuc_active_window #(
     reg  [6:0]         fetch_pointer;
     reg  [ENTRY_W-1:0] bank_word [0:3];
     reg  [ENTRY_W-1:0] fetched [0:3];
-    reg  [1:0]         bank_offset;
-    reg  [6:0]         bank_index;
+    reg  [6:0]         base_pointer;
+
+    // bank rows come registered, to keep the pointer sum off the read
+    reg  [4:0]         fetch_row [0:3];
+    reg  [6:0]         fetch_pointer_next;
+    reg  [4:0]         fetch_row_next [0:3];
+
+    function [19:0] bank_rows;
+        input [6:0] pointer;
+        reg   [4:0] row_after;
+        integer     b;
+        begin
+            row_after = (pointer[6:2] == BANK_ROWS - 1) ? 5'd0 : pointer[6:2] + 5'd1;
+            for (b = 0; b < 4; b = b + 1) begin
+                bank_rows[5*b +: 5] = (b < pointer[1:0]) ? row_after : pointer[6:2];
+            end
+        end
+    endfunction
 
     always @* begin
         for (j = 0; j < 4; j = j + 1) begin
-            bank_offset = j[1:0] - fetch_pointer[1:0];
-            bank_index = wrap({1'b0, fetch_pointer} + {6'd0, bank_offset});
-            bank_word[j] = entry[{bank_index[6:2], j[1:0]}];
+            bank_word[j] = entry[{fetch_row[j], j[1:0]}];
         end
         for (k = 0; k < 4; k = k + 1) begin
             fetched[k] = bank_word[fetch_pointer[1:0] + k[1:0]];
         end
     end
 
-    // window state
+    // window state: slot k holds the interval of end rank k among those admitted
     reg [ENTRY_W-1:0] head [0:3];
-    reg               head_due_flag [0:3];
+    reg               head_due [0:3];
+    reg               enter_to [0:3][0:3];
+    reg               taken [0:3];
+    reg               fallen [0:3];
+    reg [7:0]         remaining_over;
     reg [SLOT_W-1:0]  slot [0:3];
     reg               slot_valid [0:3];
     reg               slot_live [0:3];
+    reg               earlier [0:3][0:3];
     reg [8:0]         drop_until;
-    reg [8:0]         drop_evicted;
-    reg [8:0]         drop_group;
+    reg               drop_live;
 
-    wire advance = in_valid & in_walked;
+    wire advance = in_advance;
     wire [8:0] prb_next = in_prb + 9'd1;
 
-    // due heads, a prefix because the queue is in start order
-    reg        head_due [0:3];
+    // due heads form a prefix because the queue is in start order
     reg [2:0]  due_count;
+    reg [2:0]  enter_count;
 
     always @* begin
         due_count = 3'd0;
+        enter_count = 3'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            head_due[i] = head_due_flag[i] && (remaining > i);
             due_count = due_count + {2'd0, head_due[i]};
+            enter_count = enter_count + {2'd0, taken[i]};
         end
     end
 
-    // candidates: slots, then heads with their place in the section
-    reg  [5:0]        admitted;
-    reg  [SLOT_W-1:0] candidate [0:7];
-    reg  [8:0]        candidate_end [0:7];
-    reg               candidate_present [0:7];
-    reg               candidate_alive [0:7];
-    reg               end_at_least [0:7][0:7];
-    reg               beats;
-    reg  [2:0]        rank [0:7];
-    reg               fifth [0:7];
-    reg  [3:0]        present_count;
-    reg               any_evict;
-    reg  [8:0]        evicted_end;
-
-    always @* begin
-        present_count = 4'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            candidate[i] = slot[i];
-            candidate_present[i] = slot_live[i];
-            candidate[4+i] = {admitted + i[5:0], head[i][58:27], head[i][17:9]};
-            candidate_present[4+i] = head_due[i];
-            present_count = present_count + {3'd0, slot_live[i]} + {3'd0, head_due[i]};
-        end
-        any_evict = (present_count > 4'd4);
-        for (i = 0; i < 8; i = i + 1) begin
-            candidate_end[i] = candidate[i][8:0];
-            candidate_alive[i] = (candidate_end[i] > prb_next);
-        end
-
-        // rank by end, one compare per pair, the lower index wins a tie
-        for (i = 0; i < 8; i = i + 1) begin
-            for (j = i + 1; j < 8; j = j + 1) begin
-                end_at_least[i][j] = (candidate_end[i] >= candidate_end[j]);
-            end
-        end
-        evicted_end = 9'd0;
-        for (j = 0; j < 8; j = j + 1) begin
-            rank[j] = 3'd0;
-            for (i = 0; i < 8; i = i + 1) begin
-                if (i != j) begin
-                    beats = (i < j) ? end_at_least[i][j] : !end_at_least[j][i];
-                    rank[j] = rank[j] + {2'd0, candidate_present[i] && beats};
-                end
-            end
-            fifth[j] = candidate_present[j] && (rank[j] == 3'd4);
-            evicted_end = evicted_end | ({9{fifth[j]}} & candidate_end[j]);
-        end
-    end
-
-    // Without an eviction live slots stay in place and due heads fill the free
-    // ones, all from registered flags. An eviction puts the four kept candidates
-    // in the slot of their end rank, keeping the rank compare off the usual path.
-    reg  [2:0]        free_before [0:3];
-    reg  [2:0]        free_count;
-    reg               filled [0:3];
-    reg               selected [0:3][0:7];
+    // admit: entering heads take their rank, the others move down past them
+    reg               slot_alive [0:3];
+    reg               head_alive [0:3];
+    reg               below [0:3][0:3];
+    reg               moves [0:3][0:3];
     reg  [SLOT_W-1:0] new_slot [0:3];
     reg               new_valid [0:3];
     reg               new_live [0:3];
+    reg               new_earlier [0:3][0:3];
 
     always @* begin
-        free_count = 3'd0;
         for (k = 0; k < 4; k = k + 1) begin
-            free_before[k] = free_count;
-            free_count = free_count + {2'd0, !slot_live[k]};
+            slot_alive[k] = slot_live[k] && (slot[k][8:0] > prb_next);
+            head_alive[k] = (head[k][17:9] > prb_next);
         end
+        // below[k][c]: exactly c of the slots under k are taken
         for (k = 0; k < 4; k = k + 1) begin
-            filled[k] = slot_live[k] || (free_before[k] < due_count);
-            for (j = 0; j < 8; j = j + 1) begin
-                if (j < 4) begin
-                    selected[k][j] = (j == k) && slot_live[k];
+            for (n = 0; n < 4; n = n + 1) begin
+                if (k == 0) begin
+                    below[k][n] = (n == 0);
+                end else if (n == 0) begin
+                    below[k][n] = below[k-1][n] & !taken[k-1];
                 end else begin
-                    selected[k][j] = !slot_live[k] && (free_before[k] == j - 4) && (free_before[k] < due_count);
-                end
-                if (any_evict) begin
-                    selected[k][j] = candidate_present[j] && (rank[j] == k);
+                    below[k][n] = (below[k-1][n] & !taken[k-1]) | (below[k-1][n-1] & taken[k-1]);
                 end
             end
+        end
+        for (k = 0; k < 4; k = k + 1) begin
             new_slot[k] = {SLOT_W{1'b0}};
             new_live[k] = 1'b0;
-            new_valid[k] = any_evict || filled[k];
-            for (j = 0; j < 8; j = j + 1) begin
-                new_slot[k] = new_slot[k] | ({SLOT_W{selected[k][j]}} & candidate[j]);
-                new_live[k] = new_live[k] | (selected[k][j] && candidate_alive[j]);
+            new_valid[k] = taken[k];
+            for (i = 0; i < 4; i = i + 1) begin
+                moves[k][i] = !taken[k] && (i <= k) && below[k][k-i];
+                if (enter_to[i][k]) begin
+                    new_slot[k] = new_slot[k] | {head[i][58:27], head[i][17:9]};
+                    new_live[k] = new_live[k] | head_alive[i];
+                end
+                if (moves[k][i]) begin
+                    new_slot[k] = new_slot[k] | slot[i];
+                    new_live[k] = new_live[k] | slot_alive[i];
+                    new_valid[k] = new_valid[k] | slot_live[i];
+                end
             end
         end
+
+        // entering heads come after every slot kept, and in head order among themselves
+        for (k = 0; k < 4; k = k + 1) begin
+            for (j = 0; j < 4; j = j + 1) begin
+                new_earlier[j][k] = taken[k] && !taken[j];
+                for (i = 0; i < 4; i = i + 1) begin
+                    for (n = 0; n < 4; n = n + 1) begin
+                        if (i < n && enter_to[i][j] && enter_to[n][k]) begin
+                            new_earlier[j][k] = 1'b1;
+                        end
+                        if (moves[j][i] && moves[k][n] && earlier[i][n]) begin
+                            new_earlier[j][k] = 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // too many: the group's fifth end, else the first slot pushed out, else the range still open
+    reg  [8:0] fallen_end;
+    reg        fallen_live;
+    reg        fallen_alive;
+    reg  [8:0] group_drop;
+    reg  [8:0] drop_next;
+    reg        drop_live_next;
+    reg        too_many;
+
+    always @* begin
+        fallen_end = 9'd0;
+        fallen_live = 1'b0;
+        fallen_alive = 1'b0;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (fallen[k]) begin
+                fallen_end = fallen_end | slot[k][8:0];
+                fallen_live = fallen_live | slot_live[k];
+                fallen_alive = fallen_alive | slot_alive[k];
+            end
+        end
+        group_drop = head[0][26:18];
+        if (head_due[0] && group_drop != 9'd0) begin
+            drop_next = group_drop;
+            drop_live_next = (group_drop > prb_next);
+        end else if (enter_count != 3'd0) begin
+            drop_next = fallen_live ? fallen_end : 9'd0;
+            drop_live_next = fallen_alive;
+        end else begin
+            drop_next = drop_until;
+            drop_live_next = drop_live && (drop_until > prb_next);
+        end
+        too_many = drop_live || (head_due[0] && group_drop != 9'd0) || fallen_live;
     end
 
     // heads shift by the due count and refill from the fetch
     reg [ENTRY_W-1:0] source [0:7];
     reg               source_due [0:7];
+    reg               source_enter [0:7][0:3];
     reg [ENTRY_W-1:0] head_shifted [0:3];
-    reg               due_shifted [0:3];
-    reg               start_due [0:3];
+    reg               shift_by [0:4];
 
     always @* begin
         for (i = 0; i < 4; i = i + 1) begin
             source[i] = head[i];
             source[4+i] = fetched[i];
-            start_due[i] = (fetched[i][8:0] <= section_prb);
         end
         for (i = 0; i < 8; i = i + 1) begin
             source_due[i] = (source[i][8:0] <= prb_next);
+            for (k = 0; k < 4; k = k + 1) begin
+                source_enter[i][k] = source[i][61] && (source[i][60:59] == k);
+            end
         end
+        shift_by[0] = !head_due[0];
+        for (k = 1; k < 4; k = k + 1) begin
+            shift_by[k] = head_due[k-1] & !head_due[k];
+        end
+        shift_by[4] = head_due[3];
         for (i = 0; i < 4; i = i + 1) begin
-            head_shifted[i] = source[i];
-            due_shifted[i] = source_due[i];
-            for (k = 1; k < 5; k = k + 1) begin
-                if (due_count == k) begin
-                    head_shifted[i] = source[i+k];
-                    due_shifted[i] = source_due[i+k];
+            head_shifted[i] = {ENTRY_W{1'b0}};
+            for (k = 0; k < 5; k = k + 1) begin
+                if (shift_by[k]) begin
+                    head_shifted[i] = head_shifted[i] | source[i+k];
                 end
             end
         end
     end
 
-    // too many: eviction now, or a drop range still open
-    reg [8:0] drop_folded;
-    reg       too_many;
+    // The admit selects are registered with the heads, already ANDed with the
+    // remaining count, to keep the rank decode out of the slot mux.
+    reg [7:0] start_over;
+    reg       due_next [0:3];
+    reg       enter_next [0:3][0:3];
+    reg       taken_next [0:3];
+    reg [2:0] taken_count;
+    reg       fallen_next [0:3];
 
     always @* begin
-        drop_folded = drop_until;
-        if (drop_evicted > drop_folded) begin
-            drop_folded = drop_evicted;
+        for (i = 0; i < 8; i = i + 1) begin
+            start_over[i] = (result_count[result_read] > i);
         end
-        if (drop_group > drop_folded) begin
-            drop_folded = drop_group;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (section_start) begin
+                due_next[i] = (fetched[i][8:0] <= section_prb) && start_over[i];
+                for (k = 0; k < 4; k = k + 1) begin
+                    enter_next[i][k] = due_next[i] && source_enter[4+i][k];
+                end
+            end else if (section_release) begin
+                due_next[i] = 1'b0;
+                for (k = 0; k < 4; k = k + 1) begin
+                    enter_next[i][k] = 1'b0;
+                end
+            end else if (advance) begin
+                due_next[i] = 1'b0;
+                for (k = 0; k < 4; k = k + 1) begin
+                    enter_next[i][k] = 1'b0;
+                end
+                for (n = 0; n < 5; n = n + 1) begin
+                    if (shift_by[n] && source_due[i+n] && remaining_over[i+n]) begin
+                        due_next[i] = 1'b1;
+                        for (k = 0; k < 4; k = k + 1) begin
+                            enter_next[i][k] = enter_next[i][k] | source_enter[i+n][k];
+                        end
+                    end
+                end
+            end else begin
+                due_next[i] = head_due[i];
+                for (k = 0; k < 4; k = k + 1) begin
+                    enter_next[i][k] = enter_to[i][k];
+                end
+            end
         end
-        too_many = any_evict || (drop_until > in_prb) || (drop_evicted > in_prb) || (drop_group > in_prb)
-                   || (head_due[0] && head[0][26:18] > in_prb);
+        for (k = 0; k < 4; k = k + 1) begin
+            taken_next[k] = 1'b0;
+            for (i = 0; i < 4; i = i + 1) begin
+                taken_next[k] = taken_next[k] | enter_next[i][k];
+            end
+        end
+
+        // with c heads entering, slot 4 - c is pushed out
+        taken_count = 3'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            taken_count = taken_count + {2'd0, taken_next[k]};
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            fallen_next[k] = (taken_count == 4 - k);
+        end
     end
 
     // pointers: head + remaining is always the base of the next section
     reg  [6:0] head_pointer_next;
     reg  [5:0] remaining_next;
-    wire [2:0] fetch_step = (remaining_next > 6'd4) ? 3'd4 : remaining_next[2:0];
+    reg  [6:0] base_pointer_next;
 
     always @* begin
         if (section_start) begin
             head_pointer_next = fetch_pointer;
             remaining_next = result_count[result_read];
         end else if (section_release) begin
-            head_pointer_next = wrap({1'b0, head_pointer} + {2'd0, remaining});
+            head_pointer_next = base_pointer;
             remaining_next = 6'd0;
         end else if (advance) begin
             head_pointer_next = wrap({1'b0, head_pointer} + {5'd0, due_count});
@@ -383,49 +465,112 @@ module cuc_active_window #(
             head_pointer_next = head_pointer;
             remaining_next = remaining;
         end
+        base_pointer_next = section_start ? wrap({1'b0, fetch_pointer} + {2'd0, result_count[result_read]}) : base_pointer;
+    end
+
+    // The fetch pointer stays min(remaining, 4) ahead of the head, so its next value
+    // is one of a few sums of registers, picked by the due count.
+    reg [6:0]  fetch_choice [0:5];
+    reg [19:0] choice_rows [0:5];
+    reg        pick [0:5];
+
+    always @* begin
+        for (n = 0; n < 5; n = n + 1) begin
+            fetch_choice[n] = wrap({1'b0, fetch_pointer} + n);
+        end
+        fetch_choice[5] = base_pointer;
+        for (n = 0; n < 6; n = n + 1) begin
+            choice_rows[n] = bank_rows(fetch_choice[n]);
+            pick[n] = 1'b0;
+        end
+        if (section_start) begin
+            pick[0] = !start_over[0];
+            for (n = 1; n < 4; n = n + 1) begin
+                pick[n] = start_over[n-1] && !start_over[n];
+            end
+            pick[4] = start_over[3];
+        end else if (section_release) begin
+            pick[5] = 1'b1;
+        end else if (advance) begin
+            for (n = 0; n < 5; n = n + 1) begin
+                pick[n] = shift_by[n] && remaining_over[n+3];
+                pick[5] = pick[5] | (shift_by[n] && !remaining_over[n+3]);
+            end
+        end else begin
+            pick[0] = 1'b1;
+        end
+        fetch_pointer_next = 7'd0;
+        for (j = 0; j < 4; j = j + 1) begin
+            fetch_row_next[j] = 5'd0;
+        end
+        for (n = 0; n < 6; n = n + 1) begin
+            if (pick[n]) begin
+                fetch_pointer_next = fetch_pointer_next | fetch_choice[n];
+                for (j = 0; j < 4; j = j + 1) begin
+                    fetch_row_next[j] = fetch_row_next[j] | choice_rows[n][5*j +: 5];
+                end
+            end
+        end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_pointer <= 7'd0;
+            base_pointer <= 7'd0;
             fetch_pointer <= 7'd0;
+            for (k = 0; k < 4; k = k + 1) begin
+                fetch_row[k] <= 5'd0;
+            end
             remaining <= 6'd0;
-            admitted <= 6'd0;
+            remaining_over <= 8'd0;
             section_count <= 6'd0;
             drop_until <= 9'd0;
-            drop_evicted <= 9'd0;
-            drop_group <= 9'd0;
+            drop_live <= 1'b0;
             for (k = 0; k < 4; k = k + 1) begin
-                head_due_flag[k] <= 1'b0;
+                head_due[k] <= 1'b0;
+                taken[k] <= 1'b0;
+                fallen[k] <= 1'b0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    enter_to[k][i] <= 1'b0;
+                end
                 slot_live[k] <= 1'b0;
                 slot_valid[k] <= 1'b0;
             end
         end else begin
             head_pointer <= head_pointer_next;
-            fetch_pointer <= wrap({1'b0, head_pointer_next} + {5'd0, fetch_step});
+            base_pointer <= base_pointer_next;
+            fetch_pointer <= fetch_pointer_next;
+            for (k = 0; k < 4; k = k + 1) begin
+                fetch_row[k] <= fetch_row_next[k];
+            end
             remaining <= remaining_next;
+            for (k = 0; k < 8; k = k + 1) begin
+                remaining_over[k] <= (remaining_next > k);
+            end
+            for (i = 0; i < 4; i = i + 1) begin
+                head_due[i] <= due_next[i];
+                taken[i] <= taken_next[i];
+                fallen[i] <= fallen_next[i];
+                for (k = 0; k < 4; k = k + 1) begin
+                    enter_to[i][k] <= enter_next[i][k];
+                end
+            end
             if (advance) begin
                 for (k = 0; k < 4; k = k + 1) begin
                     slot_valid[k] <= new_valid[k];
                 end
             end
             if (section_start) begin
-                admitted <= 6'd0;
                 section_count <= result_count[result_read];
                 drop_until <= 9'd0;
-                drop_evicted <= 9'd0;
-                drop_group <= 9'd0;
+                drop_live <= 1'b0;
                 for (k = 0; k < 4; k = k + 1) begin
-                    head_due_flag[k] <= start_due[k];
                     slot_live[k] <= 1'b0;
                 end
             end else if (advance) begin
-                admitted <= admitted + {3'd0, due_count};
-                drop_until <= drop_folded;
-                drop_evicted <= evicted_end;
-                drop_group <= head_due[0] ? head[0][26:18] : 9'd0;
+                drop_until <= drop_next;
+                drop_live <= drop_live_next;
                 for (k = 0; k < 4; k = k + 1) begin
-                    head_due_flag[k] <= due_shifted[k];
                     slot_live[k] <= new_live[k];
                 end
             end
@@ -458,6 +603,9 @@ module cuc_active_window #(
     always @(posedge slot_clk) begin
         for (k = 0; k < 4; k = k + 1) begin
             slot[k] <= new_slot[k];
+            for (j = 0; j < 4; j = j + 1) begin
+                earlier[j][k] <= new_earlier[j][k];
+            end
         end
     end
 
@@ -504,7 +652,7 @@ module cuc_active_window #(
         cover_allocated <= in_allocated;
     end
 
-    // cover check, and the slots numbered by their place in the section
+    // cover check, and the slots numbered in start order
     reg [11:0] mask [0:3];
     reg [11:0] covered;
     reg        overlap;
@@ -533,7 +681,7 @@ module cuc_active_window #(
             slot_count = slot_count + {2'd0, slot_valid[k]};
             number[k] = 2'd0;
             for (j = 0; j < 4; j = j + 1) begin
-                if (j != k && slot_valid[j] && slot[j][46:41] < slot[k][46:41]) begin
+                if (j != k && slot_valid[j] && earlier[j][k]) begin
                     number[k] = number[k] + 2'd1;
                 end
             end

@@ -26,8 +26,7 @@ module cuc_tree_walker (
     input  wire [3:0]       walk_symbol,
 
     output reg  [11:0]      push_mask,
-    output reg  [3:0]       push_count,
-    output wire [12*59-1:0] push_data,
+    output wire [12*62-1:0] push_data,
     output reg              push_done,
 
     output reg              close_done,
@@ -35,7 +34,7 @@ module cuc_tree_walker (
 );
 
     localparam NODE_W = 50;
-    localparam ENTRY_W = 59;
+    localparam ENTRY_W = 62;
     localparam PARAM_W = 30;
     localparam TAG_W = 33;
 
@@ -174,17 +173,20 @@ module cuc_tree_walker (
     wire [8:0] flight_first = flight_tag_q[24:16];
     wire [8:0] flight_last = flight_tag_q[15:7];
     wire [3:0] flight_symbol = flight_tag_q[6:3];
+    wire       flight_last_row = flight_tag_q[2];
     wire [1:0] flight_row = flight_tag_q[1:0];
 
-    reg [7:0]        match;
+    reg [7:0]          match;
     reg [8*NODE_W-1:0] compared;
-    reg [8:0] node_start;
-    reg [8:0] node_end;
-    reg [3:0] node_first_symbol;
-    reg [3:0] node_last_symbol;
-    reg [4:0] position;
-    reg       symbol_ok;
-    reg       overlap;
+    reg [8:0]          node_start;
+    reg [8:0]          node_end;
+    reg [3:0]          node_first_symbol;
+    reg [3:0]          node_last_symbol;
+    reg [4:0]          position;
+    reg                symbol_ok;
+    reg                overlap;
+    reg [8:0]          lane_start [0:7];
+    reg [8:0]          lane_end [0:7];
 
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
@@ -196,28 +198,83 @@ module cuc_tree_walker (
             symbol_ok = (node_first_symbol <= flight_symbol) && (flight_symbol <= node_last_symbol);
             overlap = (node_end > flight_first) && (node_start <= flight_last);
             match[i] = flight_enable && ({1'b0, position} < flight_count) && symbol_ok && (flight_close || overlap);
-            compared[NODE_W*i +: 9] = (!flight_close && node_start < flight_first) ? flight_first : node_start;
+            lane_start[i] = (!flight_close && node_start < flight_first) ? flight_first : node_start;
+            lane_end[i] = node_end;
+            compared[NODE_W*i +: 9] = lane_start[i];
             compared[NODE_W*i + 9 +: 41] = {flight_row_q[64*i + 53 +: 5], flight_row_q[64*i + 38 +: 15], flight_row_q[64*i + 26 +: 12], node_end};
         end
+    end
+
+    // Start groups and the end order inside the row are settled here, a cycle
+    // ahead of the filter, so the filter only compares ends against its state.
+    reg       row_any;
+    reg [8:0] row_last_start;
+    reg [7:0] row_open;
+    reg [7:0] row_grouped;
+    reg       row_pending_open;
+    reg       row_same [0:7][0:7];
+    reg       row_beats [0:7][0:7];
+    reg [8:0] group_start_q;
+
+    always @* begin
+        row_any = 1'b0;
+        row_last_start = 9'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (match[i]) begin
+                row_any = 1'b1;
+                row_last_start = lane_start[i];
+            end
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            row_open[i] = match[i] && !flight_last_row && (lane_start[i] == row_last_start);
+            row_grouped[i] = (lane_start[i] == group_start_q);
+            for (j = 0; j < 8; j = j + 1) begin
+                row_same[i][j] = (lane_start[i] == lane_start[j]);
+                if (i < j) begin
+                    row_beats[i][j] = (lane_end[i] >= lane_end[j]);
+                end else begin
+                    row_beats[i][j] = (lane_end[i] > lane_end[j]);
+                end
+            end
+        end
+        row_pending_open = !flight_last_row && (!row_any || row_last_start == group_start_q);
     end
 
     reg              compare_valid_q;
     reg [TAG_W-1:0]  compare_tag_q;
     reg [7:0]        compare_match_q;
     reg [8*NODE_W-1:0] compare_node_q;
+    reg [7:0]        compare_open_q;
+    reg [7:0]        compare_grouped_q;
+    reg              compare_pending_open_q;
+    reg              compare_same_q [0:7][0:7];
+    reg              compare_beats_q [0:7][0:7];
     wire             compare_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             compare_valid_q <= 1'b0;
+            group_start_q <= 9'd0;
         end else begin
             compare_valid_q <= flight_valid_q;
+            if (flight_valid_q && row_any) begin
+                group_start_q <= row_last_start;
+            end
         end
     end
 
     always @(posedge clk) begin
         compare_tag_q <= flight_tag_q;
         compare_match_q <= match;
+        compare_open_q <= row_open;
+        compare_grouped_q <= row_grouped;
+        compare_pending_open_q <= row_pending_open;
+        for (i = 0; i < 8; i = i + 1) begin
+            for (j = 0; j < 8; j = j + 1) begin
+                compare_same_q[i][j] <= row_same[i][j];
+                compare_beats_q[i][j] <= row_beats[i][j];
+            end
+        end
     end
 
     cuc_clock_gate u_compare_gate (
@@ -233,116 +290,313 @@ module cuc_tree_walker (
 
     wire compare_close = compare_tag_q[31];
     wire compare_last_row = compare_tag_q[2];
-    wire compare_first_row = (compare_tag_q[1:0] == 2'd0);
     wire section_row = compare_valid_q & ~compare_close;
     wire close_row = compare_valid_q & compare_close;
 
-    // filter items: four pending nodes of the open start group, then the row
+    // The filter keeps the five largest ends of the closed start groups (known_end),
+    // ranks each node of a closed group against them and against the nodes of its own
+    // and earlier groups, and so knows the window's order at every start PRB. The
+    // window visits every PRB of the section and admits each group at its start PRB,
+    // and its four slots always hold the four largest ends admitted so far in end
+    // order, the same set and order as known_end[0..3] after that group: so a pushed
+    // node's rank is its window slot, and the nodes that fall below slot 3 are the
+    // ones whose end bounds the too-many range. Ranks saturate at 5.
+
+    // Ranks are thermometer codes saturated at 5 (bit m set when the rank exceeds m),
+    // merged as AND-OR trees, because adder trees were too slow for this cycle.
+    function [4:0] rank_merge;
+        input [4:0] left;
+        input [4:0] right;
+        integer     m;
+        integer     p;
+        begin
+            for (m = 0; m < 5; m = m + 1) begin
+                rank_merge[m] = left[m] | right[m];
+                for (p = 0; p < m; p = p + 1) begin
+                    rank_merge[m] = rank_merge[m] | (left[p] & right[m-1-p]);
+                end
+            end
+        end
+    endfunction
+
+    function [4:0] rank_sum;
+        input [17:0] bits;
+        reg   [4:0]  part [0:5];
+        integer      n;
+        begin
+            for (n = 0; n < 6; n = n + 1) begin
+                part[n][0] = bits[3*n] | bits[3*n+1] | bits[3*n+2];
+                part[n][1] = (bits[3*n] & bits[3*n+1]) | (bits[3*n] & bits[3*n+2]) | (bits[3*n+1] & bits[3*n+2]);
+                part[n][2] = bits[3*n] & bits[3*n+1] & bits[3*n+2];
+                part[n][4:3] = 2'd0;
+            end
+            rank_sum = rank_merge(rank_merge(rank_merge(part[0], part[1]), rank_merge(part[2], part[3])), rank_merge(part[4], part[5]));
+        end
+    endfunction
+
+    // The row's own beats are registered and the rest are compared this cycle, so
+    // the late bits join last. Known ends are sorted, so their beats are a code already.
+    function [4:0] rank_split;
+        input [7:0] early;
+        input [4:0] late;
+        input [4:0] known;
+        reg   [4:0] part [0:4];
+        integer     n;
+        begin
+            for (n = 0; n < 3; n = n + 1) begin
+                part[n][0] = early[3*n] | early[3*n+1] | (n < 2 && early[3*n+2]);
+                part[n][1] = (early[3*n] & early[3*n+1]) | (n < 2 && ((early[3*n] | early[3*n+1]) & early[3*n+2]));
+                part[n][2] = n < 2 && (early[3*n] & early[3*n+1] & early[3*n+2]);
+                part[n][4:3] = 2'd0;
+            end
+            part[3] = {2'd0, late[0] & late[1] & late[2], (late[0] & late[1]) | ((late[0] | late[1]) & late[2]), late[0] | late[1] | late[2]};
+            part[4] = {3'd0, late[3] & late[4], late[3] | late[4]};
+            rank_split = rank_merge(rank_merge(rank_merge(part[0], part[1]), part[2]), rank_merge(known, rank_merge(part[3], part[4])));
+        end
+    endfunction
+
+    function rank_is;
+        input [4:0] code;
+        input integer value;
+        begin
+            if (value == 0) begin
+                rank_is = !code[0];
+            end else begin
+                rank_is = code[value-1] & !code[value];
+            end
+        end
+    endfunction
+
+    // filter items: the pending nodes of the open start group, then the row
     reg              pending_valid_q [0:3];
     reg [NODE_W-1:0] pending_node_q [0:3];
     reg [8:0]        pending_drop_q;
+    reg [8:0]        known_end_q [0:4];
 
     reg              item_valid [0:11];
-    reg [8:0]        item_start [0:11];
     reg [8:0]        item_end [0:11];
     reg [NODE_W-1:0] item_node [0:11];
-    reg              item_same [0:11][0:11];
-    reg              item_beats [0:11][0:11];
-    reg [3:0]        item_rank [0:11];
     reg              item_open [0:11];
-    reg              item_push [0:11];
-    reg              item_keep [0:11];
-    reg              item_pending_group [0:11];
-    reg [8:0]        item_rank4_end [0:11];
-    reg [8:0]        item_drop [0:11];
+    reg              item_closed [0:11];
+    reg              item_grouped [0:11];
+    reg              same [0:11][0:11];
+    reg              beats [0:11][0:11];
+    reg [8:0]        known_end [0:4];
+    reg              known_beats [0:4][0:11];
+    reg              spare_beats [0:11];
+    reg              spare_valid;
+    reg              spare_closed;
+    reg              spare_open;
+    reg              known_beats_spare [0:4];
     reg              any_pending;
-    reg [8:0]        final_start;
-    reg [8:0]        final_drop;
-    reg [8:0]        pending_start;
+    reg              pending_open;
 
     always @* begin
         any_pending = 1'b0;
         for (i = 0; i < 4; i = i + 1) begin
-            item_valid[i] = pending_valid_q[i] & ~compare_first_row;
+            item_valid[i] = pending_valid_q[i];
             item_node[i] = pending_node_q[i];
             any_pending = any_pending | item_valid[i];
         end
-        pending_start = pending_node_q[0][8:0];
         for (i = 0; i < 8; i = i + 1) begin
             item_valid[4+i] = compare_match_q[i];
             item_node[4+i] = compare_node_q[NODE_W*i +: NODE_W];
         end
-        final_start = 9'd0;
         for (i = 0; i < 12; i = i + 1) begin
-            item_start[i] = item_node[i][8:0];
             item_end[i] = item_node[i][17:9];
-            if (item_valid[i]) begin
-                final_start = item_start[i];
-            end
+        end
+        for (k = 0; k < 5; k = k + 1) begin
+            known_end[k] = known_end_q[k];
+        end
+
+        // open group waits for the next row, the rest is closed
+        pending_open = any_pending && compare_pending_open_q;
+        for (i = 0; i < 4; i = i + 1) begin
+            item_open[i] = item_valid[i] && pending_open;
+            item_grouped[i] = any_pending;
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            item_open[4+i] = compare_open_q[i];
+            item_grouped[4+i] = any_pending && compare_grouped_q[i];
         end
         for (i = 0; i < 12; i = i + 1) begin
+            item_closed[i] = item_valid[i] && !item_open[i];
+        end
+        spare_valid = any_pending && (pending_drop_q != 9'd0);
+        spare_open = spare_valid && pending_open;
+        spare_closed = spare_valid && !pending_open;
+
+        // end order: larger end first, then older
+        for (i = 0; i < 12; i = i + 1) begin
             for (j = 0; j < 12; j = j + 1) begin
-                item_same[i][j] = item_valid[i] && item_valid[j] && (i != j) && (item_start[i] == item_start[j]);
-                item_beats[i][j] = (item_end[i] > item_end[j]) || ((item_end[i] == item_end[j]) && (i < j));
+                if (i < 4 && j < 4) begin
+                    same[i][j] = 1'b1;
+                    beats[i][j] = (i < j) ? (item_end[i] >= item_end[j]) : (item_end[i] > item_end[j]);
+                end else if (i < 4) begin
+                    same[i][j] = compare_grouped_q[j-4];
+                    beats[i][j] = (item_end[i] >= item_end[j]);
+                end else if (j < 4) begin
+                    same[i][j] = compare_grouped_q[i-4];
+                    beats[i][j] = (item_end[i] > item_end[j]);
+                end else begin
+                    same[i][j] = compare_same_q[i-4][j-4];
+                    beats[i][j] = compare_beats_q[i-4][j-4];
+                end
             end
+            spare_beats[i] = (i >= 4) && (pending_drop_q >= item_end[i]);
+        end
+        for (k = 0; k < 5; k = k + 1) begin
+            for (j = 0; j < 12; j = j + 1) begin
+                known_beats[k][j] = (known_end[k] >= item_end[j]);
+            end
+            known_beats_spare[k] = (known_end[k] >= pending_drop_q);
+        end
+    end
+
+    // ranks: among the group's own and earlier nodes, among all closed nodes, and within the open group
+    reg [17:0] rank_bits;
+    reg [17:0] final_bits;
+    reg [17:0] spare_bits;
+    reg [17:0] spare_final_bits;
+    reg [17:0] spare_group_bits;
+    reg [17:0] known_bits;
+    reg [4:0]  rank [0:11];
+    reg [4:0]  final_rank [0:11];
+    reg [4:0]  spare_rank;
+    reg [4:0]  spare_final_rank;
+    reg [4:0]  spare_group_rank;
+    reg [4:0]  known_rank [0:4];
+    reg [1:0]  slot_rank [0:11];
+    reg        enter [0:11];
+    reg        fourth [0:11];
+    reg        spare_fourth;
+    reg        group_enter [0:11];
+    reg [8:0]  group_drop [0:11];
+    reg        item_push [0:11];
+    reg        item_keep [0:11];
+    reg [8:0]  next_known [0:4];
+    reg [8:0]  next_drop;
+
+    always @* begin
+        // a closed node counts the known ends, its group and earlier groups, an open one its group
+        for (j = 0; j < 12; j = j + 1) begin
+            rank_bits = 18'd0;
+            final_bits = 18'd0;
+            for (i = 0; i < 12; i = i + 1) begin
+                if (i != j) begin
+                    rank_bits[i] = beats[i][j] && (item_closed[j] ? (item_valid[i] && (i < j || same[i][j])) : item_open[i]);
+                    final_bits[i] = item_valid[i] && beats[i][j] && (i < j || same[i][j] || item_closed[i]);
+                end
+            end
+            for (k = 0; k < 5; k = k + 1) begin
+                rank_bits[12+k] = item_closed[j] && known_beats[k][j];
+                final_bits[12+k] = known_beats[k][j];
+            end
+            rank_bits[17] = spare_beats[j] && (item_closed[j] ? spare_valid : spare_open);
+            final_bits[17] = spare_valid && spare_beats[j];
+            rank[j] = rank_split(rank_bits[11:4], {rank_bits[17], rank_bits[3:0]}, rank_bits[16:12]);
+            final_rank[j] = rank_split(final_bits[11:4], {final_bits[17], final_bits[3:0]}, final_bits[16:12]);
+        end
+
+        // the spare stands for the fifth end of the pending group, below its four nodes
+        spare_bits = 18'd0;
+        spare_final_bits = 18'd0;
+        spare_group_bits = 18'd0;
+        for (k = 0; k < 5; k = k + 1) begin
+            spare_bits[k] = known_beats_spare[k];
+            spare_final_bits[k] = known_beats_spare[k];
+        end
+        for (i = 4; i < 12; i = i + 1) begin
+            spare_bits[1+i] = item_closed[i] && !spare_beats[i] && item_grouped[i];
+            spare_final_bits[1+i] = item_closed[i] && !spare_beats[i];
+            spare_group_bits[1+i] = item_open[i] && !spare_beats[i];
+        end
+        spare_rank = rank_sum(spare_bits);
+        spare_final_rank = rank_sum(spare_final_bits);
+        spare_group_rank = rank_sum(spare_group_bits);
+        for (k = 0; k < 5; k = k + 1) begin
+            known_bits = 18'd0;
+            for (i = 0; i < 12; i = i + 1) begin
+                known_bits[i] = item_closed[i] && !known_beats[k][i];
+            end
+            known_bits[12] = spare_closed && !known_beats_spare[k];
+            known_rank[k] = rank_sum(known_bits);
+        end
+
+        // push the nodes that enter the window, or one that only opens a drop range
+        spare_fourth = spare_closed && rank_is(spare_rank, 0);
+        for (j = 0; j < 12; j = j + 1) begin
+            enter[j] = item_closed[j] && !rank[j][3];
+            fourth[j] = item_closed[j] && rank_is(rank[j], 4);
+            slot_rank[j] = {rank[j][1], (rank[j][0] & !rank[j][1]) | rank[j][2]};
         end
         for (j = 0; j < 12; j = j + 1) begin
-            item_rank[j] = 4'd0;
+            group_enter[j] = 1'b0;
+            group_drop[j] = (item_grouped[j] && spare_fourth) ? pending_drop_q : 9'd0;
             for (i = 0; i < 12; i = i + 1) begin
-                if (item_same[i][j] && item_beats[i][j]) begin
-                    item_rank[j] = item_rank[j] + 4'd1;
+                if (same[i][j]) begin
+                    group_enter[j] = group_enter[j] | enter[i];
+                    group_drop[j] = group_drop[j] | ({9{fourth[i]}} & item_end[i]);
+                end
+            end
+            item_push[j] = enter[j] || (fourth[j] && !group_enter[j]);
+            item_keep[j] = item_open[j] && !rank[j][3];
+        end
+
+        // five largest closed ends (the spare sits four places down), and the fifth end of the open group
+        for (k = 0; k < 5; k = k + 1) begin
+            next_known[k] = (k == 4 && spare_closed && rank_is(spare_final_rank, 0)) ? pending_drop_q : 9'd0;
+            for (i = 0; i < 5; i = i + 1) begin
+                if (i <= k && rank_is(known_rank[i], k - i)) begin
+                    next_known[k] = next_known[k] | known_end[i];
+                end
+            end
+            for (i = 0; i < 12; i = i + 1) begin
+                if (item_closed[i] && rank_is(final_rank[i], k)) begin
+                    next_known[k] = next_known[k] | item_end[i];
                 end
             end
         end
+        next_drop = (spare_open && rank_is(spare_group_rank, 0)) ? pending_drop_q : 9'd0;
         for (i = 0; i < 12; i = i + 1) begin
-            item_open[i] = item_valid[i] && !compare_last_row && (item_start[i] == final_start);
-            item_push[i] = item_valid[i] && (item_rank[i] < 4'd4) && !item_open[i];
-            item_keep[i] = item_valid[i] && (item_rank[i] < 4'd4) && item_open[i];
-            item_pending_group[i] = any_pending && (item_start[i] == pending_start);
-            item_rank4_end[i] = 9'd0;
-            for (j = 0; j < 12; j = j + 1) begin
-                if ((item_same[i][j] || (i == j && item_valid[i])) && item_rank[j] == 4'd4) begin
-                    item_rank4_end[i] = item_rank4_end[i] | item_end[j];
-                end
-            end
-            if (item_pending_group[i] && pending_drop_q > item_rank4_end[i]) begin
-                item_drop[i] = pending_drop_q;
-            end else begin
-                item_drop[i] = item_rank4_end[i];
-            end
-        end
-        final_drop = 9'd0;
-        for (i = 0; i < 12; i = i + 1) begin
-            if (item_valid[i]) begin
-                final_drop = item_drop[i];
+            if (item_open[i] && rank_is(rank[i], 4)) begin
+                next_drop = next_drop | item_end[i];
             end
         end
     end
 
-    // kept nodes of the open group into the pending slots
+    // kept nodes of the open group into the pending slots, in tree order
     reg [NODE_W-1:0]  keep_node [0:3];
     reg               keep_valid [0:3];
-    reg [2:0]         keep_count;
+    reg [2:0]         keep_before [0:11];
     reg [11:0]        push_lanes;
-    reg [3:0]         lane_count;
 
     always @* begin
-        keep_count = 3'd0;
-        lane_count = 4'd0;
+        for (i = 0; i < 12; i = i + 1) begin
+            keep_before[i] = 3'd0;
+            for (j = 0; j < i; j = j + 1) begin
+                keep_before[i] = keep_before[i] + {2'd0, item_keep[j]};
+            end
+        end
         for (k = 0; k < 4; k = k + 1) begin
             keep_node[k] = {NODE_W{1'b0}};
             keep_valid[k] = 1'b0;
+            for (i = 0; i < 12; i = i + 1) begin
+                if (item_keep[i] && keep_before[i] == k) begin
+                    keep_node[k] = keep_node[k] | item_node[i];
+                    keep_valid[k] = 1'b1;
+                end
+            end
         end
         for (i = 0; i < 12; i = i + 1) begin
             push_lanes[i] = item_push[i];
-            lane_count = lane_count + {3'd0, item_push[i]};
-            if (item_keep[i] && keep_count < 3'd4) begin
-                keep_node[keep_count[1:0]] = item_node[i];
-                keep_valid[keep_count[1:0]] = 1'b1;
-                keep_count = keep_count + 3'd1;
-            end
         end
     end
+
+    // The state is cleared as the first row of a walk enters the compare stage,
+    // so the filter needs no first-row term. Rows of one walk arrive back to back.
+    wire flight_first_row = flight_valid_q & (flight_row == 2'd0);
+    wire known_enable = section_row | flight_first_row;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -350,15 +604,23 @@ module cuc_tree_walker (
                 pending_valid_q[k] <= 1'b0;
             end
             pending_drop_q <= 9'd0;
+        end else if (flight_first_row) begin
+            for (k = 0; k < 4; k = k + 1) begin
+                pending_valid_q[k] <= 1'b0;
+            end
+            if (section_row) begin
+                pending_drop_q <= next_drop;
+            end
         end else if (section_row) begin
             for (k = 0; k < 4; k = k + 1) begin
                 pending_valid_q[k] <= keep_valid[k];
             end
-            pending_drop_q <= final_drop;
+            pending_drop_q <= next_drop;
         end
     end
 
     wire pending_clk;
+    wire known_clk;
 
     cuc_clock_gate u_pending_gate (
         .clk     (clk),
@@ -370,6 +632,19 @@ module cuc_tree_walker (
     always @(posedge pending_clk) begin
         for (k = 0; k < 4; k = k + 1) begin
             pending_node_q[k] <= keep_node[k];
+        end
+    end
+
+    cuc_clock_gate u_known_gate (
+        .clk     (clk),
+        .en      (known_enable),
+        .test_en (scan_en),
+        .gclk    (known_clk)
+    );
+
+    always @(posedge known_clk) begin
+        for (k = 0; k < 5; k = k + 1) begin
+            known_end_q[k] <= flight_first_row ? 9'd0 : next_known[k];
         end
     end
 
@@ -386,7 +661,7 @@ module cuc_tree_walker (
     // pushes stay in their item lanes, the queue write places them
     always @(posedge push_clk) begin
         for (k = 0; k < 12; k = k + 1) begin
-            push_data_q[ENTRY_W*k +: ENTRY_W] <= {item_node[k][49:18], item_drop[k], item_node[k][17:0]};
+            push_data_q[ENTRY_W*k +: ENTRY_W] <= {enter[k], slot_rank[k], item_node[k][49:18], group_drop[k], item_node[k][17:0]};
         end
     end
 
@@ -395,11 +670,9 @@ module cuc_tree_walker (
     always @(posedge clk) begin
         if (!rst_n) begin
             push_mask <= 12'd0;
-            push_count <= 4'd0;
             push_done <= 1'b0;
         end else begin
             push_mask <= section_row ? push_lanes : 12'd0;
-            push_count <= section_row ? lane_count : 4'd0;
             push_done <= section_row & compare_last_row;
         end
     end
@@ -474,17 +747,26 @@ module cuc_tree_walker (
         end
     end
 
-    // each lane's share of the union, then the sum a cycle later for timing
-    reg [8:0] union_base;
+    // each lane's share of the union, then the sum a cycle later for timing;
+    // both differences are formed beside the compares, not after them
     reg [8:0] union_part [0:7];
+    reg [8:0] past_prefix;
+    reg [8:0] past_start;
     reg       part_valid_q;
     reg       part_last_q;
     reg [8:0] part_q [0:7];
 
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
-            union_base = (union_prefix_q[i] > union_start_q[i]) ? union_prefix_q[i] : union_start_q[i];
-            union_part[i] = (union_match_q[i] && union_end_q[i] > union_base) ? (union_end_q[i] - union_base) : 9'd0;
+            past_prefix = (union_end_q[i] > union_prefix_q[i]) ? (union_end_q[i] - union_prefix_q[i]) : 9'd0;
+            past_start = (union_end_q[i] > union_start_q[i]) ? (union_end_q[i] - union_start_q[i]) : 9'd0;
+            if (!union_match_q[i]) begin
+                union_part[i] = 9'd0;
+            end else if (union_prefix_q[i] > union_start_q[i]) begin
+                union_part[i] = past_prefix;
+            end else begin
+                union_part[i] = past_start;
+            end
         end
     end
 

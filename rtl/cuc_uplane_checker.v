@@ -380,10 +380,10 @@ module cuc_uplane_checker #(
     end
 
     reg       stage_valid;
+    reg       stage_advance;
+    reg       stage_release;
     reg       stage_close;
     reg       stage_first;
-    reg       stage_last;
-    reg       stage_section;
     reg       stage_walked;
     reg [3:0] stage_reason;
     reg [4:0] stage_stream;
@@ -395,8 +395,12 @@ module cuc_uplane_checker #(
     always @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
+            stage_advance <= 1'b0;
+            stage_release <= 1'b0;
         end else begin
             stage_valid <= read_enable;
+            stage_advance <= read_enable & packet_walked & ~read_beyond;
+            stage_release <= read_enable & read_last & ~packet_close;
         end
     end
 
@@ -404,8 +408,6 @@ module cuc_uplane_checker #(
     always @(posedge clk) begin
         stage_close <= read_close;
         stage_first <= read_section;
-        stage_last <= read_last;
-        stage_section <= ~packet_close;
         stage_walked <= packet_walked & ~read_beyond;
         if (packet_close || packet_format || read_beyond) begin
             stage_reason <= REASON_FORMAT;
@@ -423,8 +425,7 @@ module cuc_uplane_checker #(
 
     // walk and window
     wire [11:0]      push_mask;
-    wire [3:0]       push_count;
-    wire [12*59-1:0] push_data;
+    wire [12*62-1:0] push_data;
     wire             push_done;
 
     cuc_tree_walker u_walker (
@@ -446,7 +447,6 @@ module cuc_uplane_checker #(
         .walk_last_prb   (last_prb),
         .walk_symbol     (symbol),
         .push_mask       (push_mask),
-        .push_count      (push_count),
         .push_data       (push_data),
         .push_done       (push_done),
         .close_done      (close_done),
@@ -462,7 +462,6 @@ module cuc_uplane_checker #(
         .reserve       (beat_first_q),
         .queue_room    (queue_room),
         .push_mask     (push_mask),
-        .push_count    (push_count),
         .push_data     (push_data),
         .push_done     (push_done),
         .close_done    (close_done),
@@ -470,10 +469,10 @@ module cuc_uplane_checker #(
         .section_start (read_enable & read_section),
         .section_prb   (packet_first_prb),
         .in_valid      (stage_valid),
+        .in_advance    (stage_advance),
+        .in_release    (stage_release),
         .in_close      (stage_close),
         .in_first      (stage_first),
-        .in_last       (stage_last),
-        .in_section    (stage_section),
         .in_walked     (stage_walked),
         .in_reason     (stage_reason),
         .in_stream     (stage_stream),

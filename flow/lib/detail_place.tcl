@@ -22,6 +22,11 @@ report_checks -path_delay min -digits 1 >> $reports/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
 report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -format end -digits 1 > $reports/place_paths.txt
 report_design_area > $reports/place_area.txt
+
+# active window loop: paths that start and end inside the window
+set window [get_cells -quiet u_checker/u_window/*]
+report_checks -path_delay max -from $window -to $window -group_path_count 5 -format end -digits 1 > $reports/place_window.txt
+report_checks -path_delay max -from $window -to $window -digits 1 >> $reports/place_window.txt
 report_cell_usage >> $reports/place_area.txt
 
 # threshold voltage shares
