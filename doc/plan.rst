@@ -1,0 +1,402 @@
+Machakos-CUC plan
+=================
+
+Machakos-CUC sits between the fronthaul parser and the symbol memory of a
+64T64R O-RAN radio unit. It checks every downlink U-plane PRB against the
+C-plane sections that cover it, gives each of the PRB's 12 resource elements
+(REs) its beam ID, and writes the PRB to the symbol memory. A PRB that fails a
+check is dropped and counted. The block is one flat level, ``cuc``, in ASAP7
+with 22 memory macros, clocked at 983.04 MHz. What is seen at its ports and
+registers is specified in the interface specification (Machakos-CUC ports
+and registers); this page explains how the block does it and why it is sized
+as it is.
+
+Streams and sections
+--------------------
+
+The block serves 32 streams (eAxC), two 100 MHz carriers of 16 layers each.
+Stream s is layer s mod 16 of carrier s div 16. Each stream has a numerology
+(15, 30 or 60 kHz), a PRB count and a PRB offset, all set in ``STREAM_CFG``.
+We place every PRB on a carrier grid of at most 273 PRBs by adding the
+offset, so one 9-bit index serves every comparison.
+
+The sizing parameter ``N_SECTIONS`` (N) is the number of C-plane sections that
+one stream can hold for one slot. The descriptor and tree memories hold 2
+slots x 32 streams x 32 sections = 2048 entries each, so N can only go down
+from 32. The tree builder's sorter and the checker's admit queue scale with
+it. It stays at 32 until the first full synthesis has been counted.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - C-plane ingest
+     - ``cuc_cplane_ingest``
+     - core
+     - checks each section's fields, numbers it in arrival order and writes its descriptor
+   * - Tree builder
+     - ``cuc_tree_builder``, ``cuc_sorter``
+     - core
+     - at a cutoff, reads the stream's descriptors, sorts them by start PRB and writes the tree
+   * - U-plane checker
+     - ``cuc_uplane_checker``, ``cuc_tree_walker``, ``cuc_active_window``
+     - core
+     - buffers the payload in the delay line, walks the tree once per section, checks the RE cover of every PRB and assigns beams
+   * - Coverage tracker
+     - ``cuc_coverage_tracker``
+     - core
+     - drops late and duplicate PRBs and counts allocated PRBs missing at a symbol's close
+   * - Grid mapper
+     - ``cuc_grid_mapper``
+     - core
+     - computes bank and row and writes the PRB east against credits
+   * - Registers
+     - ``cuc_regs``, ``cuc_counters``
+     - fabric, core
+     - AHB-Lite registers, settings, drop counters, error capture, interrupt
+   * - Wrappers
+     - ``cuc_sram_256x64``, ``cuc_rf_64x64``, ``cuc_clock_gate``, ``cuc_sync``, ``cuc_reset_sync``
+     -
+     - every macro, clock gate and synchronizer is instantiated through these
+
+C-plane sections arrive one per beat. Each stream has two slot buffers,
+picked by bit 0 of the slot number and tagged with the whole number. A buffer
+fills with descriptors until its cutoff, is then sorted into a tree, and the
+tree stays in use until the close of symbol 13 or until a newer cutoff needs
+the buffer. The interface specification gives every case of this state
+machine.
+
+Each U-plane section starts with a header beat. The checker writes the
+payload into the delay line and asks the walker for the nodes of the tree
+that overlap the section's PRB range at its symbol. These go into the admit
+queue in start order. When the section's PRBs leave the delay line, the
+active window takes them one per cycle, holds the intervals active at the
+current PRB and checks the cover. The coverage tracker then marks the PRB as
+received, and the grid mapper sends it east.
+
+Tree layout and walk
+--------------------
+
+A stream-slot's tree holds its n sections sorted by start PRB, with ties in
+arrival order. Node i sits in tree bank i mod 8 at row {slot bit, stream, i
+div 8}, so one row read gives eight nodes and a whole tree is at most four
+rows. A node is 64 bits: start and end grid PRB (end exclusive), first and
+last symbol, reMask, beam ID and arrival order, 58 bits in all.
+
+A walk reads ceil(n/8) rows and compares the eight nodes of each row with
+the section in parallel. A node is pushed when its PRB interval overlaps the
+section's own range, its symbols include the section's symbol and its
+position is below n. The last test matters because a buffer reused with
+fewer sections still holds the older tree's nodes in its last row.
+
+A close beat runs the same walk and returns the number of grid PRBs that the
+tree allocates at the closing symbol, the union of its intervals there.
+
+The builder writes tree rows only in cycles in which no walk reads the
+banks. If it has waited 64 cycles, the checker holds its input for one first
+beat so that the banks fall idle. No cycle is reserved for it otherwise,
+because a reserved cycle after every walk would cap four-PRB sections at four
+fifths of the clock.
+
+Admit queue
+-----------
+
+The admit queue is a circular buffer of 4N entries, each tagged with its
+section. When a first beat is accepted, N entries are reserved, and those
+its walk does not fill are released when the walk ends. Entries still queued
+when their section ends are discarded. A first beat is accepted only with N
+entries free, counting reservations, so a walk never finds the queue full.
+
+The depth follows from the lifetime of a section's entries. They are
+reserved in the cycle after its first beat and freed when its last PRB has
+passed the window, 11 + L cycles later for a section of L PRBs. Sections of
+four PRBs, accepted every four cycles, keep four sections' entries alive at
+once, and each can need all N. A queue of 2N with a free check that ignored
+walks still in progress overflowed in that case: three four-PRB sections
+accepted at cycles 0, 4 and 8 on streams whose trees all match pushed up to
+3N entries.
+
+Active window
+-------------
+
+The window holds up to four intervals. In every cycle it retires intervals
+whose end is at or below the current PRB, discards expired nodes at the head
+of the admit queue, admits up to four head nodes whose start is at or below
+the current PRB, compacts the survivors in start order, and checks the cover:
+the reMasks of the active intervals must be disjoint and together cover all
+12 REs. This is the block's critical loop and it must close in one cycle at
+the slow corner. Its comparisons are therefore computed a cycle ahead from
+the next PRB index, the queue head is registered, and every macro output
+reaches it through a register. The arrival order travels with each interval,
+because the late change gives an RE claimed twice to the later section, and
+that logic goes into this loop. The loop keeps about 100 ps of slack for it,
+and placement density around it is held at or below 60%.
+
+Nodes that expire without being admitted would otherwise pile up at the
+queue head. A stream with nine sections covering only PRB 0 and a tenth
+covering PRBs 1 to 9 shows this: PRB 0 is rightly dropped for more than four
+intervals, but at PRB 1 five expired nodes stand before the valid one, more
+than the window can skip in a cycle. Nodes are therefore filtered before they
+enter the queue, outside the loop, so that the window never meets more than
+it can discard.
+
+Latency and throughput
+----------------------
+
+One PRB enters and one leaves every cycle. First beats of sections are taken
+at least four cycles apart, whatever n is, because a walk takes up to four
+reads and the single-port bitmap macro needs a read and a write-back for
+each section. A close beat takes the same four-cycle slot. Sections of one to
+three PRBs therefore cost throughput but never latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after a first beat is accepted
+     - Stage
+   * - 1
+     - header decode, delay-line write, walk request, bitmap prefetch request
+   * - 2 to 6
+     - row addresses to the tree banks, up to four row reads
+   * - 3 to 8
+     - row data registered beside each bank, one cycle of flight to the walker
+   * - 4 to 9
+     - node compare, filter and admit queue write
+   * - 10
+     - first PRB read from the delay line, credit reserved
+   * - 11
+     - active window and cover check
+   * - 12
+     - late and duplicate check, received mark
+   * - 13
+     - bank and row
+   * - 14
+     - east output register
+
+The symbol memory expects a PRB at most 19 cycles after its section's first
+beat, which leaves five cycles for PRBs of the previous section still ahead
+in the delay line. The input takes a first beat only when its walk can start
+at once, the admit queue has room and the delay line is shallow enough for
+the bound to hold, so the bound holds by construction. The testbench asserts
+it for every section.
+
+At the fronthaul's peak of 890 M PRB/s the C-plane limit keeps sections
+long. With every stream at 60 kHz and N sections per stream and slot, at most
+32 x 32 x 56 000 = 57 M sections arrive per second, so sections average at
+least 15.6 PRBs. Sections of four PRBs or more keep the input full despite
+the four-cycle floor, so only close beats cost cycles. With every stream at
+60 kHz, 32 streams close 56 000 symbols a second each, 1.8 M closes at four
+cycles each, or 0.7% of the clock. The sustained workload must show at least
+890 M PRB/s against the 983 M that the clock allows.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organization
+     - Access
+   * - Section descriptors
+     - 8 x ``fakeram_256x64``
+     - bank = arrival index mod 8, row = {slot bit, stream, index div 8}
+     - ingest writes one per section, the builder reads eight per cycle
+   * - Trees
+     - 8 x ``fakeram_256x64``
+     - bank = sorted position mod 8, row as above
+     - the builder writes a row per cycle, walks read a row per cycle
+   * - Received-PRB bitmaps
+     - 2 x ``fakeram_256x64``
+     - macro = symbol bit, row = {stream, grid PRB div 64}, bit = grid PRB mod 64
+     - read ahead into a prefetch register from the next header, marked in a row register, written back from a write-back register, with forwarding between the three
+   * - Payload delay line
+     - 4 x ``fakeregfile_64x64``
+     - one 256-bit word split over the four, 64 deep
+     - written by the U-plane input, read into the window, both on the core clock
+
+Each stream keeps, for each bitmap macro, the slot and symbol that the macro
+holds for it and a valid flag per row, so a row of another symbol reads as
+empty. It also keeps the last slot and symbol it closed. A close of a later
+symbol always counts the missing PRBs, with nothing received if no bitmap
+holds that symbol, and only a repeated or older close is ignored. Without
+that, a symbol whose U-plane was lost completely matched no held symbol and
+counted no missing PRB.
+
+The fakeram and fakeregfile Liberty views are typical only, so figures that
+depend on them are estimates, and timing carries a 10% derate on them. The
+shipped behavioural models are not used: the 256x64 model ORs writes into
+the old word and the register file model has the wrong ports. Our own models
+are in tb/models.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.01725 ns (983.04 MHz, eight times 122.88 Msps)
+     - 10 ns
+     - 30 ps / 8 ps
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps / 8 ps
+
+The clocks are asynchronous. Single control bits cross through two-flop
+synchronizers. Stream settings cross through a request and acknowledge
+handshake with held data, and counters and the error capture are read
+through a snapshot handshake. Held data sits in a register that no reset
+clears and that loads only while no request is pending. The resets clear only
+the request and the acknowledge, and a receiver discards a transfer whose
+request fell before it captured. Every crossing has a ``set_max_delay
+-ignore_clock_latency`` of one destination period and a ``set_false_path
+-hold``, never a clock group.
+
+The resets are synchronized in their own domain and then used synchronously,
+because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` bypasses
+the reset synchronizers. All stream settings live in the fabric registers.
+After either reset the fabric sends all 32 to the core, and the core holds
+its stream inputs off until it has them, so a core reset alone can never
+leave the core with settings that differ from the registers.
+
+Each reset must last at least 8 ``fab_clk`` and 20 ``core_clk`` cycles
+(20 ns). The other domain sees a reset through a two-flop synchronizer
+behind the reset's own two-flop synchronizer, so it needs four cycles of the
+slower clock to be seen, and the handshakes need two more to clear their
+request and acknowledge. Eight fabric cycles cover both with margin.
+
+``sm_init`` tells the symbol memory that the core is in reset. While it is
+high the memory cancels the credits it has granted, and when it falls the
+memory grants every free entry again and the block counts from zero. Without
+it, a core reset alone would lose the credits that the block held unused, and
+the east port could stop for good.
+
+The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks).
+Scan is full: every flop is a scan flop, and the clock gates take
+``scan_en`` on their test enable. Setup is signed off at SS (0.63 V, 100 C)
+with 5% OCV, and hold also at FF.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Prefix
+     - Side
+     - Clock
+     - Budget in ``func``
+   * - C-plane AXI4-Stream, 64 bit
+     - ``cp_``
+     - west
+     - core
+     - inputs 460 ps, ``cp_tready`` 510 ps
+   * - U-plane AXI4-Stream, 256 bit
+     - ``up_``
+     - west
+     - core
+     - inputs 460 ps, ``up_tready`` 510 ps
+   * - Symbol memory write port
+     - ``sm_``
+     - east
+     - core
+     - outputs 510 ps, ``sm_credit`` 410 ps
+   * - AHB-Lite slave and interrupt
+     - ``ahb_``
+     - south
+     - fabric
+     - 1.1 ns in and out
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south
+     - both
+     - see the constraints
+   * - Clocks and resets
+     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
+     - south
+     -
+     -
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+The budgets count from the mean clock arrival at the port registers.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2. It is fixed at RTL freeze from 52%
+utilization, where utilization is the synthesized standard-cell area plus
+the macro area over the core area less the keep-out. Until then we place on
+the planning outline of 255 x 170 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core (planning)
+     - 255 x 170 um = 43 350 um2
+   * - Keep-out
+     - 51 x 51 um = 2 601 um2 (6%), centered at 68% of width and height: x 147.9 to 198.9 um, y 90.1 to 141.1 um
+   * - Macro area
+     - 18 x 16.72 x 42 + 4 x 8.36 x 28 = 13 577 um2
+   * - Room for standard cells at 52%
+     - 0.52 x (43 350 - 2 601) - 13 577 = 7 613 um2
+   * - SRAM pair width
+     - 2 x 16.72 + 12 (shared pin channel) = 45.44 um
+
+The keep-out belongs to the chip's process and temperature monitor. It gets
+a hard placement blockage and a routing blockage on every layer of the block,
+and the power grid stops at its edge.
+
+::
+
+   north | T  T | T  T | T  T |     (keep-out gap)     | T  T |
+         |    tree banks      | +-------------+          |
+   west  | U-plane in, delay  | |  keep-out   |   grid   |  east
+   cp_,  | line, C-plane in,  | +-------------+  mapper  |  sm_
+   up_   | builder   walker, window, coverage             |
+   south | D  D | D  D | D  D | D  D | B  B | registers   |
+                                      ahb_, scan, clocks
+
+All SRAM pins lie on one long edge, on M4. The 18 SRAMs therefore stand in a
+north row and a south row in face-to-face pairs, MY west of R0, so that both
+macros of a pair share one pin channel of about 12 um and their outer faces
+carry no pins. Back-to-back pairs would need a channel on both outer faces,
+which does not fit: three pairs west of the keep-out would need 148.3 um
+against 147.9. Face to face, the north row holds three pairs of tree banks
+west of the keep-out (136 of 148 um) and one pair east of it (45 of 56 um).
+The eight descriptor banks and the two bitmap macros form the south row in
+five pairs (227 um), which leaves about 28 um at the south-east for the
+register block and the AHB pins. The four register files of the delay line
+sit near the U-plane pins on the west side. The walker and the window sit
+west of the keep-out, between the delay line and the tree banks, and the grid
+mapper sits east of it beside the east pins. The two eastern tree banks reach
+the walker through the gap north of the keep-out with one cycle of flight,
+about 210 um.
+
+West and east pins are on M4 and M6, south pins on M5 and M7.
+
+Power
+-----
+
+The grid uses the M1 and M2 rails, M5 and M6 straps over the whole core (M5
+crosses the macros' M4 supply pins), and M7 and M8 straps above. Supply pins
+are on M8. We take the chip's M9 grid to feed the M8 straps where it crosses
+them, every 40 um, and give those points to sign-off as the sources. Static
+drop must stay within 3% on each rail with 3 mW for each 256x64 macro and
+4 mW for each 64x64 macro. Signals use M1 to M7. At most 25% of the cells
+may be SLVT.

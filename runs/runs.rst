@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% OCV and
+the uncertainties, ideal clocks until the clock tree is built. Area is the
+placed standard-cell and macro area. Overflow and DRC count stay empty until
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Core WNS (ps)
+     - Core TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-n32
+     - 4120e5b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 25 916
+     - `N_SECTIONS <n-sections.rst>`_
+   * - synth-n24
+     - 4120e5b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 24 973
+     - `N_SECTIONS <n-sections.rst>`_
+   * - place-trial
+     - da1def7
+     - detailed placement
+     - -166
+     -
+     -
+     -
+     -
+     -
+     - `placement trial <place-trial.rst>`_
+   * - place-repair
+     - fd40978
+     - detailed placement
+     - +91.2
+     - 0
+     - -4.8
+     -
+     -
+     - 27 465
+     - `placement trial <place-trial.rst>`_
+   * - place-window
+     - bd7ab5c
+     - detailed placement
+     - +73.1
+     - 0
+     - -4.8
+     -
+     -
+     - 27 574
+     - `window loop <place-window.rst>`_
