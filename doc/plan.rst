@@ -24,7 +24,10 @@ The sizing parameter ``N_SECTIONS`` (N) is the number of C-plane sections that
 one stream can hold for one slot. The descriptor and tree memories hold 2
 slots x 32 streams x 32 sections = 2048 entries each, so N can only go down
 from 32. The tree builder's sorter and the checker's admit queue scale with
-it. It stays at 32 until the first full synthesis has been counted.
+it. The first full synthesis gave 79 684 cells at N = 32 and 75 314 at N = 24,
+both well above the planned 50 000, so N is 24, the legal value nearest that
+figure. A stream can therefore hold 24 sections per slot, and a walk reads at
+most three rows.
 
 Data flow
 ---------
@@ -144,7 +147,12 @@ covering PRBs 1 to 9 shows this: PRB 0 is rightly dropped for more than four
 intervals, but at PRB 1 five expired nodes stand before the valid one, more
 than the window can skip in a cycle. Nodes are therefore filtered before they
 enter the queue, outside the loop, so that the window never meets more than
-it can discard.
+it can discard. The filter also ranks each node by its end against the
+largest ends already seen in the section and gives it its window slot. The
+loop then compares no interval ends at all: it clears slots whose end has
+passed, writes the due heads into their slots and advances the queue's read
+pointer, and the cover check, beams and error-capture orders follow a cycle
+later.
 
 Latency and throughput
 ----------------------
@@ -162,26 +170,29 @@ three PRBs therefore cost throughput but never latency.
      - Stage
    * - 1
      - header decode, delay-line write, walk request, bitmap prefetch request
-   * - 2 to 6
-     - row addresses to the tree banks, up to four row reads
-   * - 3 to 8
+   * - 2 to 4
+     - row addresses to the tree banks, up to three row reads at N = 24
+   * - 3 to 6
      - row data registered beside each bank, one cycle of flight to the walker
-   * - 4 to 9
-     - node compare, filter and admit queue write
+   * - 4 to 8
+     - node compare, filter with slot assignment, admit queue write
    * - 10
      - first PRB read from the delay line, credit reserved
    * - 11
-     - active window and cover check
+     - active window
    * - 12
-     - late and duplicate check, received mark
+     - cover check, beams and RE beams
    * - 13
-     - bank and row
+     - late and duplicate check, received mark
    * - 14
+     - bank and row
+   * - 15
      - east output register
 
 The symbol memory expects a PRB at most 19 cycles after its section's first
-beat, which leaves five cycles for PRBs of the previous section still ahead
-in the delay line. The input takes a first beat only when its walk can start
+beat, which leaves four cycles for PRBs of the previous section still ahead
+in the delay line, and for the bubbles that keep first PRBs four cycles apart
+after a credit stall. The input takes a first beat only when its walk can start
 at once, the admit queue has room and the delay line is shallow enough for
 the bound to hold, so the bound holds by construction. The testbench asserts
 it for every section.
@@ -288,6 +299,19 @@ The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks).
 Scan is full: every flop is a scan flop, and the clock gates take
 ``scan_en`` on their test enable. Setup is signed off at SS (0.63 V, 100 C)
 with 5% OCV, and hold also at FF.
+
+Scan
+----
+
+Every flop is a scan flop: the plain flops of synthesis are swapped for
+scan flops after the floorplan, and the clock gates take ``scan_en`` on
+their test enable. The RTL declares eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``. A chain stays within one clock domain, so with 19 468
+flops on ``core_clk`` and 877 on ``fab_clk`` (placement of commit bd7ab5c)
+the fabric domain gets one chain and the core seven of 2 781 or 2 782 flops.
+A pattern then shifts in 2 782 cycles, 27.8 us at 100 MHz. The chains are
+stitched by location after global placement, none ends on a synchronizer's
+first stage, and ``scan_en`` reaches the flops through a buffer tree.
 
 Ports
 -----
