@@ -23,42 +23,42 @@ First review
      - N = 32 and C-plane section i covers PRBs 8i to 8i+7. U-plane section A (PRBs 0 to 7) pushes all 32 nodes that end after PRB 0, and section B, eight cycles later, pushes 31 more into a 32-entry queue, which overflows or stalls B for about seven cycles a section.
      - high
      - A walk pushes only nodes that overlap the section's own PRB range and symbol. The queue is circular and tagged by section, leftovers are discarded when their section ends, and a first beat is accepted only with N entries free.
-     - TBD
+     - ``nostall`` (sections matching the C-plane one to one, on one stream and alternating), ``workload``
    * - R2
      - S0 to S3 cover PRBs 0 to 99 with disjoint reMasks and S4 covers PRBs 10 to 11. At PRB 12 the expired S4 still stands at the queue head, so PRBs 12 to 99 are dropped as more than four.
      - high
      - Retire an interval when its end is at or below the current PRB, discard expired head nodes without admitting them, and count more than four only for head nodes active at the current PRB.
-     - TBD
+     - ``review`` (a fifth short interval inside four long ones, and one admitted after one of the four ends)
    * - R3
      - A slot buffer reused with 20 sections after one with 32 still holds nodes 20 to 23 of the older tree in its last row, and the walk pushes them.
      - medium
      - The walk masks positions at or beyond the count n held for the stream-slot since its cutoff.
-     - TBD
+     - ``review`` (a slot buffer reused with fewer sections)
    * - R4
      - Bitmap rows carry no symbol tag. A lost close of symbol 2 makes all PRBs of symbol 4 duplicates, a late PRB of symbol 2 marks symbol 4, and a repeated close clears symbol 4.
      - medium
      - Each stream keeps the slot and symbol held in each macro with a valid flag per row. Another symbol's row reads as empty, a PRB of a closed symbol is late, and an unmatched close is counted and ignored.
-     - TBD
+     - ``review`` (lost close, late PRB and repeated close, with counters and the next symbol's output)
    * - R5
      - The single-port bitmap macro has no write mask, so with one row register each row change costs a write-back and a read, two to three cycles, and the rate falls to 886 to 916 M PRB/s.
      - medium
      - A prefetch register filled from the next header, the row register and a write-back register per macro, with forwarding between the three.
-     - TBD
+     - ``nostall`` (row changes and a row revisited while written back), ``workload``
    * - R6
      - A tree-bank cycle reserved for the builder after every walk makes four-PRB sections take five cycles, 786 M PRB/s.
      - medium
      - The builder writes only in idle cycles and holds the input once after waiting 64 cycles. The section floor is four PRBs.
-     - TBD
+     - ``nostall`` (four-PRB sections), ``workload`` (cutoffs of all streams during peak U-plane traffic)
    * - R7
      - Back-to-back SRAM pairs need a pin channel on both outer faces. West of the keep-out three pairs need 148.3 um against 147.9.
      - medium
      - Face-to-face pairs, MY west of R0, share one channel: 136 of 148 um west of the keep-out, 45 of 56 um east of it, 227 um in the south row.
-     - TBD
+     - the floorplan check in CI (macro orientation, face-to-face pairs, keep-out) and the placement runs
    * - R8
      - A core reset clears the counter snapshot inside the fabric's capture window, so a read returns mixed bits with OKAY. A fabric reset clears a setting while the core loads it.
      - medium
      - Held data sits in registers that no reset clears and that load only while no request is pending. Resets clear only request and acknowledge, and a receiver discards a transfer whose request fell before it captured.
-     - TBD
+     - ``reset_sweep`` (each reset alone started in each cycle of a counter read and of a settings transfer)
 
 Second review
 -------------
@@ -76,29 +76,29 @@ Second review
      - The symbol memory has granted 16 credits and the block holds them unused when the core alone is reset. Restarting the credit count at zero stops the east port for good, and restarting it at 16 can overflow the memory.
      - high
      - ``sm_init`` is high while the core is in reset. The memory cancels its credits while it is high and grants every free entry after it falls, and the block counts from zero.
-     - TBD
+     - ``reset_core`` (a core reset while the memory holds granted credits)
    * - S2
      - Streams 0 and 1 each have 32 sections covering PRBs 0 to 3, and stream 2 has 8 matching nodes. Four-PRB sections A, B and C are accepted at cycles 0, 4 and 8. The free check at cycle 8 ignores B's walk in progress, and C's nodes no longer fit in 2N entries.
      - high
      - N entries are reserved when a first beat is accepted and the unused ones are released when its walk ends. The queue holds 4N entries.
-     - TBD
+     - ``review`` (two streams of N sections on PRBs 0 to 3, then a legal stream, four-PRB sections back to back)
    * - S3
      - All U-plane data of a symbol is lost. Its close then matches no held symbol and is ignored, so none of its allocated PRBs is counted as missing.
      - medium
      - Each stream keeps its last closed slot and symbol. A close of a later symbol always counts the missing PRBs, with nothing received if no bitmap holds the symbol.
-     - TBD
+     - ``review`` (a symbol lost completely, then its close)
    * - S4
      - With eight sections per stream a walk is one read, so one-PRB sections could enter every cycle, each needing a bitmap read and a write-back from a single-port macro: 32 accesses in 16 cycles.
      - medium
      - First beats are taken at least four cycles apart for every n, and the bitmap reads and write-backs are scheduled in those cycles.
-     - TBD
+     - ``review`` (sixteen one-PRB sections of sixteen streams in symbol 0)
    * - S5
      - After a core reset alone the core's copies of the stream settings return to their reset values while the registers still read back the programmed ones.
      - medium
      - All settings live in the fabric registers. After either reset the fabric resends all of them, and the core holds its stream inputs off until it has them.
-     - TBD
+     - ``reset_core`` (settings programmed, then a core reset alone)
    * - S6
      - Nine sections cover only PRB 0 and a tenth covers PRBs 1 to 9. At PRB 1 five expired nodes stand before the valid one, more than the window can discard in a cycle, so PRB 1 is dropped.
      - medium
      - Nodes are filtered before the admit queue, outside the loop, so that the window never meets more expired nodes than it can discard.
-     - TBD
+     - ``review`` (nine sections on PRB 0 and a tenth on PRBs 1 to 9)

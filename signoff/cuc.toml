@@ -43,3 +43,49 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# control bits between the clock domains, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.cfg_loaded", "u_counters.core_in_reset", "u_counters.event_request", "u_counters.u_read_receive.acknowledge", "u_counters.u_setting_receive.acknowledge", "u_regs.read_request", "u_regs.setting_request", "u_regs.setting_resend", "u_regs.u_event_sync.stage2"]
+reason = "request, acknowledge and status levels of the settings, snapshot and interrupt handshakes"
+
+# the raw resets reach only their own synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "outside pin, synchronized in the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage1"]
+reason = "outside pin, synchronized in the fabric domain"
+
+# held data, loaded only while its request is low, captured on the synchronized request or acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.setting_data"]
+to = ["u_counters.u_setting_receive.captured"]
+reason = "stream setting, held until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_index"]
+to = ["u_counters.u_read_receive.captured"]
+reason = "index of the counter or error capture to snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.read_value"]
+to = ["u_regs.ahb_hrdata"]
+reason = "counter snapshot, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.read_detail"]
+to = ["u_regs.detail_captured"]
+reason = "second word of the error capture, taken with the snapshot"
