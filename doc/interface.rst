@@ -356,9 +356,12 @@ allocated. With no PRB of (T, y) received, nothing was written, so every
 allocated PRB counts as missing. A close of symbol 13 frees the tree.
 
 Each stream tracks the received PRBs of at most two symbols, one of each
-parity. A PRB of a new symbol replaces what the stream held for the symbol
-of the same parity, and the PRBs of the replaced symbol are then no longer
-known: its close counts all its allocated PRBs as missing.
+parity. A PRB of a new symbol that is written replaces what the stream held
+for the symbol of the same parity (a dropped PRB replaces nothing), and the
+PRBs of the replaced symbol are then no longer known: its close counts all
+its allocated PRBs as missing. Slot numbers eight apart are neither earlier
+nor later than each other, so such a close is ignored and such a PRB is not
+late.
 
 Grid mapping
 ~~~~~~~~~~~~
@@ -457,7 +460,8 @@ A write to ``STREAM_CFG`` with mu = 3, a PRB count of 0 or above 273, or an
 offset plus PRB count above 273 gets an ERROR response. The error capture
 holds the last PRB dropped for reasons 6 to 13. For ``UP_OVERLAP`` and
 ``UP_UNCOVERED`` it gives every interval of A, for ``UP_TOO_MANY`` four of
-them (which four is free), and none otherwise.
+them (which four is free), and none otherwise, in any order. For
+``UP_FORMAT`` the symbol and PRB fields are not specified.
 
 .. list-table::
    :header-rows: 1
@@ -553,10 +557,10 @@ alone.
      - While asserted
      - After it ends
    * - ``core_rst_n`` alone
-     - ``cp_tready``, ``up_tready`` and ``sm_valid`` low, ``sm_init`` high. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete.
+     - ``cp_tready``, ``up_tready`` and ``sm_valid`` low from the third ``core_clk`` edge after ``core_rst_n`` falls, ``sm_init`` high from the second. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete.
      - The fabric resends all settings. The ports accept again once the core holds them. Counters read 0.
    * - ``fab_rst_n`` alone
-     - The slave ignores transfers and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_irq`` low. Core traffic goes on.
+     - The slave ignores transfers and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_irq`` low, from the third ``fab_clk`` edge after ``fab_rst_n`` falls until the second edge after it rises. A transfer in that time completes OKAY and changes nothing. Core traffic goes on.
      - Registers hold their reset values, and the settings are sent to the core again (the core's ports hold off during the resend). Core counters are kept.
    * - both
      - as for each
