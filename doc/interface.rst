@@ -392,7 +392,9 @@ Latency and rate
 
 While the east port has credit, the first PRB of an accepted section is on
 the east port at most 19 ``core_clk`` cycles after its first beat was
-accepted. The U-plane input takes one beat every cycle for sections of four
+accepted. The bound covers a section when no PRB ahead of it has waited for
+a credit since that first beat, and a credit counts from the cycle after
+``sm_credit`` brings it. The U-plane input takes one beat every cycle for sections of four
 PRBs or more. First beats of sections are taken at least four cycles apart,
 so shorter sections cost throughput, and a close beat also takes four
 cycles. ``up_tready`` may also fall for one cycle while the tree builder
@@ -557,11 +559,11 @@ alone.
      - While asserted
      - After it ends
    * - ``core_rst_n`` alone
-     - ``cp_tready``, ``up_tready`` and ``sm_valid`` low from the third ``core_clk`` edge after ``core_rst_n`` falls, ``sm_init`` high from the second. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete.
+     - ``cp_tready`` and ``up_tready`` low from the third ``core_clk`` edge after ``core_rst_n`` falls, ``sm_init`` high from the second, and ``sm_valid`` low whenever ``sm_init`` is high. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete.
      - The fabric resends all settings. The ports accept again once the core holds them. Counters read 0.
    * - ``fab_rst_n`` alone
      - The slave ignores transfers and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_irq`` low, from the third ``fab_clk`` edge after ``fab_rst_n`` falls until the second edge after it rises. A transfer in that time completes OKAY and changes nothing. Core traffic goes on.
-     - Registers hold their reset values, and the settings are sent to the core again (the core's ports hold off during the resend). Core counters are kept.
+     - Registers hold their reset values, and the settings are sent to the core again (the core's ports hold off during the resend). Core counters are kept. An event of the core during the fabric reset may set its ``IRQ_STATUS`` bit after the reset ends.
    * - both
      - as for each
      - as for each, with the core waiting for the resend

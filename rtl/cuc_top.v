@@ -67,6 +67,12 @@ module cuc_top #(
 
     assign sm_init = ~core_reset_n;
 
+    // The east register clears a cycle after sm_init rises, so it is masked
+    // here to keep writes off the cycle in which the memory drops its credits.
+    wire east_valid;
+
+    assign sm_valid = east_valid & core_reset_n;
+
     // scan chains are stitched after placement
     assign scan_out = 8'd0;
 
@@ -336,7 +342,7 @@ module cuc_top #(
         .prb_drop    (prb_drop),
         .credit_take (credit_take),
         .credit_ok   (credit_ok),
-        .sm_valid    (sm_valid),
+        .sm_valid    (east_valid),
         .sm_data     (sm_data),
         .sm_bank     (sm_bank),
         .sm_row      (sm_row),
