@@ -22,7 +22,7 @@ package cuc_model_pkg;
   localparam int CLOSE_IGNORED  = 15;
 
   localparam int STREAMS = 32;
-  localparam int MAX_SECTIONS = 32;
+  localparam int MAX_SECTIONS = 64;
   localparam int GRID_PRBS = 273;
   localparam logic [31:0] STREAM_CFG_RESET = 32'h0000_0445;
 
@@ -134,7 +134,7 @@ package cuc_model_pkg;
     int        err1_orders [$];
     int        err1_candidates [$];
 
-    function new(int sections = MAX_SECTIONS);
+    function new(int sections);
       n_sections = sections;
       reset_fabric();
       reset_core();
@@ -412,10 +412,12 @@ package cuc_model_pkg;
         result.prb = 0;
         if (user[31]) begin
           close(packet_stream, packet_slot, packet_symbol);
+          // the beats after a close without up_tlast count from the header's start PRB
           if (!last) begin
             in_packet = 1;
             packet_is_format = 1;
             packet_count = 0;
+            packet_beat = -1;
           end
           return result;
         end
