@@ -1,0 +1,7 @@
+# Simulator calls of the scan shift and reset checks: the top follows, then the sources and plusargs
+
+# Every path and limit in the kit's cell models is zero, so their specify blocks are left out.
+SIM_NETLIST = $(SIM) --threads $(THREADS) --seed 1 -nospecify --top
+SIM_RTL = $(SIM) --threads $(THREADS) --seed 1 --top
+
+export SIM_NETLIST SIM_RTL
