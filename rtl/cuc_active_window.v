@@ -72,7 +72,9 @@ module cuc_active_window #(
     integer n;
     genvar g;
 
-    function [6:0] wrap;
+    // Automatic because the function is called from several processes, and a
+    // static input would be one signal driven by all of them.
+    function automatic [6:0] wrap;
         input [7:0] value;
         begin
             wrap = (value >= DEPTH) ? (value - DEPTH) : value[6:0];

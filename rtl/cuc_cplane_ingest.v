@@ -192,7 +192,7 @@ module cuc_cplane_ingest #(
     reg  [6:0]   queue_count;
     reg  [5:0]   queue_write_pointer;
     reg  [5:0]   queue_read_pointer;
-    reg  [383:0] queue_entries;
+    reg  [5:0]   queue_entries [0:63];
     wire         queue_nonempty = queue_count != 7'd0;
 
     // decision
@@ -331,7 +331,7 @@ module cuc_cplane_ingest #(
 
     always @(posedge clk) begin
         if (cut) begin
-            queue_entries[6*queue_write_pointer +: 6] <= index;
+            queue_entries[queue_write_pointer] <= index;
         end
     end
 
@@ -354,7 +354,7 @@ module cuc_cplane_ingest #(
     // The builder takes a buffer only after every earlier descriptor write
     // has reached the banks.
     assign build_valid = queue_nonempty & (desc_count == 3'd0);
-    assign build_index = queue_entries[6*queue_read_pointer +: 6];
+    assign build_index = queue_entries[queue_read_pointer];
     assign build_slot = buffer_slot[4*build_index +: 4];
     assign build_count = buffer_count[6*build_index +: 6];
 
