@@ -110,7 +110,7 @@ module cuc_active_window #(
     wire [5:0] walk_total = walk_count + {2'd0, push_before};
 
     // section entry counts, oldest first
-    reg  [5:0] result_count [0:7];
+    wire [5:0] result_count [0:7];
     reg  [2:0] result_read;
     reg  [2:0] result_write;
     reg  [3:0] result_level;
@@ -146,11 +146,19 @@ module cuc_active_window #(
         end
     end
 
-    always @(posedge clk) begin
-        if (push_done) begin
-            result_count[result_write] <= walk_total;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_result
+            reg [5:0] count;
+
+            always @(posedge clk) begin
+                if (push_done && result_write == g) begin
+                    count <= walk_total;
+                end
+            end
+
+            assign result_count[g] = count;
         end
-    end
+    endgenerate
 
     // queue write: each of sixteen columns takes the pushed node that lands on it
     reg [ENTRY_W-1:0] bus [0:15];
@@ -174,12 +182,13 @@ module cuc_active_window #(
         end
     end
 
-    reg [ENTRY_W-1:0] entry [0:DEPTH-1];
-    wire [DEPTH-1:0]  entry_clk;
+    wire [ENTRY_W-1:0] entry [0:DEPTH-1];
+    wire [DEPTH-1:0]   entry_clk;
 
     generate
         for (g = 0; g < DEPTH; g = g + 1) begin : g_entry
-            wire write_enable = bus_write[g % 16] && (bus_row[g % 16] == (g / 16));
+            wire              write_enable = bus_write[g % 16] && (bus_row[g % 16] == (g / 16));
+            reg [ENTRY_W-1:0] word;
 
             cuc_clock_gate u_gate (
                 .clk     (clk),
@@ -189,8 +198,10 @@ module cuc_active_window #(
             );
 
             always @(posedge entry_clk[g]) begin
-                entry[g] <= bus[g % 16];
+                word <= bus[g % 16];
             end
+
+            assign entry[g] = word;
         end
     endgenerate
 
@@ -202,7 +213,7 @@ module cuc_active_window #(
     reg  [6:0]         base_pointer;
 
     // bank rows come registered, to keep the pointer sum off the read
-    reg  [4:0]         fetch_row [0:3];
+    reg  [19:0]        fetch_row;
     reg  [6:0]         fetch_pointer_next;
     reg  [4:0]         fetch_row_next [0:3];
 
@@ -220,7 +231,7 @@ module cuc_active_window #(
 
     always @* begin
         for (j = 0; j < 4; j = j + 1) begin
-            bank_word[j] = entry[{fetch_row[j], j[1:0]}];
+            bank_word[j] = entry[{fetch_row[5*j +: 5], j[1:0]}];
         end
         for (k = 0; k < 4; k = k + 1) begin
             fetched[k] = bank_word[fetch_pointer[1:0] + k[1:0]];
@@ -228,18 +239,20 @@ module cuc_active_window #(
     end
 
     // window state: slot k holds the interval of end rank k among those admitted
-    reg [ENTRY_W-1:0] head [0:3];
-    reg               head_due [0:3];
-    reg               enter_to [0:3][0:3];
-    reg               taken [0:3];
-    reg               fallen [0:3];
-    reg [7:0]         remaining_over;
-    reg [SLOT_W-1:0]  slot [0:3];
-    reg               slot_valid [0:3];
-    reg               slot_live [0:3];
-    reg               earlier [0:3][0:3];
-    reg [8:0]         drop_until;
-    reg               drop_live;
+    reg [4*ENTRY_W-1:0] head_bits;
+    wire [ENTRY_W-1:0]  head [0:3];
+    reg [3:0]           head_due;
+    reg [15:0]          enter_to;
+    reg [3:0]           taken;
+    reg [3:0]           fallen;
+    reg [7:0]           remaining_over;
+    reg [4*SLOT_W-1:0]  slot_bits;
+    wire [SLOT_W-1:0]   slot [0:3];
+    reg [3:0]           slot_valid;
+    reg [3:0]           slot_live;
+    reg [15:0]          earlier;
+    reg [8:0]           drop_until;
+    reg                 drop_live;
 
     wire advance = in_advance;
     wire [8:0] prb_next = in_prb + 9'd1;
@@ -290,7 +303,7 @@ module cuc_active_window #(
             new_valid[k] = taken[k];
             for (i = 0; i < 4; i = i + 1) begin
                 moves[k][i] = !taken[k] && (i <= k) && below[k][k-i];
-                if (enter_to[i][k]) begin
+                if (enter_to[4*i+k]) begin
                     new_slot[k] = new_slot[k] | {head[i][58:27], head[i][17:9]};
                     new_live[k] = new_live[k] | head_alive[i];
                 end
@@ -308,10 +321,10 @@ module cuc_active_window #(
                 new_earlier[j][k] = taken[k] && !taken[j];
                 for (i = 0; i < 4; i = i + 1) begin
                     for (n = 0; n < 4; n = n + 1) begin
-                        if (i < n && enter_to[i][j] && enter_to[n][k]) begin
+                        if (i < n && enter_to[4*i+j] && enter_to[4*n+k]) begin
                             new_earlier[j][k] = 1'b1;
                         end
-                        if (moves[j][i] && moves[k][n] && earlier[i][n]) begin
+                        if (moves[j][i] && moves[k][n] && earlier[4*i+n]) begin
                             new_earlier[j][k] = 1'b1;
                         end
                     end
@@ -427,7 +440,7 @@ module cuc_active_window #(
             end else begin
                 due_next[i] = head_due[i];
                 for (k = 0; k < 4; k = k + 1) begin
-                    enter_next[i][k] = enter_to[i][k];
+                    enter_next[i][k] = enter_to[4*i+k];
                 end
             end
         end
@@ -521,7 +534,7 @@ module cuc_active_window #(
             base_pointer <= 7'd0;
             fetch_pointer <= 7'd0;
             for (k = 0; k < 4; k = k + 1) begin
-                fetch_row[k] <= 5'd0;
+                fetch_row[5*k +: 5] <= 5'd0;
             end
             remaining <= 6'd0;
             remaining_over <= 8'd0;
@@ -533,7 +546,7 @@ module cuc_active_window #(
                 taken[k] <= 1'b0;
                 fallen[k] <= 1'b0;
                 for (i = 0; i < 4; i = i + 1) begin
-                    enter_to[k][i] <= 1'b0;
+                    enter_to[4*k+i] <= 1'b0;
                 end
                 slot_live[k] <= 1'b0;
                 slot_valid[k] <= 1'b0;
@@ -543,7 +556,7 @@ module cuc_active_window #(
             base_pointer <= base_pointer_next;
             fetch_pointer <= fetch_pointer_next;
             for (k = 0; k < 4; k = k + 1) begin
-                fetch_row[k] <= fetch_row_next[k];
+                fetch_row[5*k +: 5] <= fetch_row_next[k];
             end
             remaining <= remaining_next;
             for (k = 0; k < 8; k = k + 1) begin
@@ -554,7 +567,7 @@ module cuc_active_window #(
                 taken[i] <= taken_next[i];
                 fallen[i] <= fallen_next[i];
                 for (k = 0; k < 4; k = k + 1) begin
-                    enter_to[i][k] <= enter_next[i][k];
+                    enter_to[4*i+k] <= enter_next[i][k];
                 end
             end
             if (advance) begin
@@ -591,7 +604,7 @@ module cuc_active_window #(
 
     always @(posedge head_clk) begin
         for (k = 0; k < 4; k = k + 1) begin
-            head[k] <= section_start ? fetched[k] : head_shifted[k];
+            head_bits[ENTRY_W*k +: ENTRY_W] <= section_start ? fetched[k] : head_shifted[k];
         end
     end
 
@@ -604,12 +617,19 @@ module cuc_active_window #(
 
     always @(posedge slot_clk) begin
         for (k = 0; k < 4; k = k + 1) begin
-            slot[k] <= new_slot[k];
+            slot_bits[SLOT_W*k +: SLOT_W] <= new_slot[k];
             for (j = 0; j < 4; j = j + 1) begin
-                earlier[j][k] <= new_earlier[j][k];
+                earlier[4*j+k] <= new_earlier[j][k];
             end
         end
     end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_view
+            assign head[g] = head_bits[ENTRY_W*g +: ENTRY_W];
+            assign slot[g] = slot_bits[SLOT_W*g +: SLOT_W];
+        end
+    endgenerate
 
     // cover stage
     reg       cover_valid;
@@ -683,7 +703,7 @@ module cuc_active_window #(
             slot_count = slot_count + {2'd0, slot_valid[k]};
             number[k] = 2'd0;
             for (j = 0; j < 4; j = j + 1) begin
-                if (j != k && slot_valid[j] && earlier[j][k]) begin
+                if (j != k && slot_valid[j] && earlier[4*j+k]) begin
                     number[k] = number[k] + 2'd1;
                 end
             end

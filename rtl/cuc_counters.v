@@ -269,7 +269,6 @@ module cuc_counters (
     wire [24:0] setting_captured;
     wire        resend_synced;
     reg  [31:0] received;
-    reg  [19:0] setting [0:31];
 
     cuc_cdc_receive #(
         .WIDTH (25)
@@ -291,12 +290,6 @@ module cuc_counters (
     );
 
     always @(posedge clk) begin
-        if (setting_accept) begin
-            setting[setting_captured[24:20]] <= setting_captured[19:0];
-        end
-    end
-
-    always @(posedge clk) begin
         if (!rst_n) begin
             received   <= 32'd0;
             cfg_loaded <= 1'b0;
@@ -311,9 +304,17 @@ module cuc_counters (
     genvar s;
     generate
         for (s = 0; s < 32; s = s + 1) begin : stream
-            assign cfg_mu[2*s +: 2]        = setting[s][1:0];
-            assign cfg_prb_count[9*s +: 9] = setting[s][10:2];
-            assign cfg_offset[9*s +: 9]    = setting[s][19:11];
+            reg [19:0] setting;
+
+            always @(posedge clk) begin
+                if (setting_accept && setting_captured[24:20] == s) begin
+                    setting <= setting_captured[19:0];
+                end
+            end
+
+            assign cfg_mu[2*s +: 2]        = setting[1:0];
+            assign cfg_prb_count[9*s +: 9] = setting[10:2];
+            assign cfg_offset[9*s +: 9]    = setting[19:11];
         end
     endgenerate
 

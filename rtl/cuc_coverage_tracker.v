@@ -67,6 +67,7 @@ module cuc_coverage_tracker (
     integer i;
     integer j;
     integer b;
+    genvar  k;
 
     // Header queue
     //
@@ -76,9 +77,9 @@ module cuc_coverage_tracker (
     reg  [2:0] head_pointer;
     reg  [2:0] tail_pointer;
     reg  [3:0] queue_fill;
-    reg        queue_close    [0:7];
-    reg  [8:0] queue_address  [0:7];
-    reg  [2:0] queue_last_row [0:7];
+    wire       queue_close    [0:7];
+    wire [8:0] queue_address  [0:7];
+    wire [2:0] queue_last_row [0:7];
 
     wire       head_valid = queue_fill != 4'd0;
     wire       head_close = queue_close[head_pointer];
@@ -113,13 +114,25 @@ module cuc_coverage_tracker (
         end
     end
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue_close[tail_pointer] <= hdr_close;
-            queue_address[tail_pointer] <= {hdr_symbol[0], hdr_stream, hdr_first_prb[8:6]};
-            queue_last_row[tail_pointer] <= header_last_row;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : queue_entry
+            reg       close;
+            reg [8:0] address;
+            reg [2:0] last_row;
+
+            always @(posedge clk) begin
+                if (queue_push && tail_pointer == k) begin
+                    close <= hdr_close;
+                    address <= {hdr_symbol[0], hdr_stream, hdr_first_prb[8:6]};
+                    last_row <= header_last_row;
+                end
+            end
+
+            assign queue_close[k] = close;
+            assign queue_address[k] = address;
+            assign queue_last_row[k] = last_row;
         end
-    end
+    endgenerate
 
     reg  [2:0] section_last_row;
 
@@ -134,14 +147,14 @@ module cuc_coverage_tracker (
     // Held state is indexed by {stream, symbol bit}: the slot and symbol the
     // bitmap macro holds for the stream, a flag per 64-PRB row and the count
     // of PRBs written for that symbol.
-    reg        closed_valid  [0:31];
-    reg  [3:0] closed_slot   [0:31];
-    reg  [3:0] closed_symbol [0:31];
-    reg        held_valid    [0:63];
-    reg  [3:0] held_slot     [0:63];
-    reg  [3:0] held_symbol   [0:63];
-    reg  [4:0] held_rows     [0:63];
-    reg  [8:0] held_count    [0:63];
+    reg [31:0] closed_valid;
+    wire [3:0] closed_slot   [0:31];
+    wire [3:0] closed_symbol [0:31];
+    reg [63:0] held_valid;
+    wire [3:0] held_slot     [0:63];
+    wire [3:0] held_symbol   [0:63];
+    wire [4:0] held_rows     [0:63];
+    wire [8:0] held_count    [0:63];
 
     // Check stage
     reg        stage_valid;
@@ -362,40 +375,69 @@ module cuc_coverage_tracker (
     // Stream state update
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (i = 0; i < 32; i = i + 1) begin
-                closed_valid[i] <= 1'b0;
-            end
-            for (i = 0; i < 64; i = i + 1) begin
-                held_valid[i] <= 1'b0;
-            end
+            closed_valid <= 32'd0;
+            held_valid <= 64'd0;
         end else begin
-            if (prb_write) begin
-                held_valid[stage_index] <= 1'b1;
+            for (i = 0; i < 64; i = i + 1) begin
+                if (stage_index == i) begin
+                    if (prb_write) begin
+                        held_valid[i] <= 1'b1;
+                    end
+                    if (close_accept && tag_match) begin
+                        held_valid[i] <= 1'b0;
+                    end
+                end
             end
-            if (close_accept) begin
-                closed_valid[stage_stream] <= 1'b1;
-                if (tag_match) begin
-                    held_valid[stage_index] <= 1'b0;
+            for (i = 0; i < 32; i = i + 1) begin
+                if (close_accept && stage_stream == i) begin
+                    closed_valid[i] <= 1'b1;
                 end
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (new_symbol) begin
-            held_slot[stage_index] <= stage_slot;
-            held_symbol[stage_index] <= stage_symbol;
-            held_rows[stage_index] <= 5'd1 << stage_row;
-            held_count[stage_index] <= 9'd1;
-        end else if (prb_write) begin
-            held_rows[stage_index] <= held_rows[stage_index] | (5'd1 << stage_row);
-            held_count[stage_index] <= stage_count + 9'd1;
+    generate
+        for (k = 0; k < 64; k = k + 1) begin : held_entry
+            reg [3:0] slot;
+            reg [3:0] symbol;
+            reg [4:0] rows;
+            reg [8:0] count;
+
+            always @(posedge clk) begin
+                if (stage_index == k) begin
+                    if (new_symbol) begin
+                        slot <= stage_slot;
+                        symbol <= stage_symbol;
+                        rows <= 5'd1 << stage_row;
+                        count <= 9'd1;
+                    end else if (prb_write) begin
+                        rows <= rows | (5'd1 << stage_row);
+                        count <= stage_count + 9'd1;
+                    end
+                end
+            end
+
+            assign held_slot[k] = slot;
+            assign held_symbol[k] = symbol;
+            assign held_rows[k] = rows;
+            assign held_count[k] = count;
         end
-        if (close_accept) begin
-            closed_slot[stage_stream] <= stage_slot;
-            closed_symbol[stage_stream] <= stage_symbol;
+
+        for (k = 0; k < 32; k = k + 1) begin : closed_entry
+            reg [3:0] slot;
+            reg [3:0] symbol;
+
+            always @(posedge clk) begin
+                if (close_accept && stage_stream == k) begin
+                    slot <= stage_slot;
+                    symbol <= stage_symbol;
+                end
+            end
+
+            assign closed_slot[k] = slot;
+            assign closed_symbol[k] = symbol;
         end
-    end
+    endgenerate
 
     // Row register
     //
@@ -459,8 +501,6 @@ module cuc_coverage_tracker (
     assign lookup_address[0] = start_address;
     assign lookup_address[1] = head_address;
     assign lookup_address[2] = cross_address;
-
-    genvar k;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : lookup

@@ -192,7 +192,7 @@ module cuc_cplane_ingest #(
     reg  [6:0]   queue_count;
     reg  [5:0]   queue_write_pointer;
     reg  [5:0]   queue_read_pointer;
-    reg  [5:0]   queue_entries [0:63];
+    wire [5:0]   queue_entries [0:63];
     wire         queue_nonempty = queue_count != 7'd0;
 
     // decision
@@ -329,11 +329,19 @@ module cuc_cplane_ingest #(
     // cutoff queue, one entry per buffer at most
     wire queue_pop = build_valid & build_ready;
 
-    always @(posedge clk) begin
-        if (cut) begin
-            queue_entries[queue_write_pointer] <= index;
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : g_queue
+            reg [5:0] entry;
+
+            always @(posedge clk) begin
+                if (cut & (queue_write_pointer == i)) begin
+                    entry <= index;
+                end
+            end
+
+            assign queue_entries[i] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -199,18 +199,24 @@ module cuc_regs #(
     end
 
     // Stream settings
-    reg [19:0] stream_setting [0:31];
-    integer    i;
+    wire [19:0] stream_setting [0:31];
+    genvar      s;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            for (i = 0; i < 32; i = i + 1) begin
-                stream_setting[i] <= 20'h00445;
+    generate
+        for (s = 0; s < 32; s = s + 1) begin : stream
+            reg [19:0] setting;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    setting <= 20'h00445;
+                end else if (write_setting && write_stream == s) begin
+                    setting <= ahb_hwdata[19:0];
+                end
             end
-        end else if (write_setting) begin
-            stream_setting[write_stream] <= ahb_hwdata[19:0];
+
+            assign stream_setting[s] = setting;
         end
-    end
+    endgenerate
 
     // Local read data, with an interrupt register write of this cycle
     // already applied. A setting is written in its wait state, before the

@@ -247,8 +247,8 @@ module cuc_tree_walker (
     reg [7:0]        compare_open_q;
     reg [7:0]        compare_grouped_q;
     reg              compare_pending_open_q;
-    reg              compare_same_q [0:7][0:7];
-    reg              compare_beats_q [0:7][0:7];
+    reg [63:0]       compare_same_q;
+    reg [63:0]       compare_beats_q;
     wire             compare_clk;
 
     always @(posedge clk) begin
@@ -271,8 +271,8 @@ module cuc_tree_walker (
         compare_pending_open_q <= row_pending_open;
         for (i = 0; i < 8; i = i + 1) begin
             for (j = 0; j < 8; j = j + 1) begin
-                compare_same_q[i][j] <= row_same[i][j];
-                compare_beats_q[i][j] <= row_beats[i][j];
+                compare_same_q[8*i+j] <= row_same[i][j];
+                compare_beats_q[8*i+j] <= row_beats[i][j];
             end
         end
     end
@@ -368,10 +368,10 @@ module cuc_tree_walker (
     endfunction
 
     // filter items: the pending nodes of the open start group, then the row
-    reg              pending_valid_q [0:3];
-    reg [NODE_W-1:0] pending_node_q [0:3];
-    reg [8:0]        pending_drop_q;
-    reg [8:0]        known_end_q [0:4];
+    reg [3:0]          pending_valid_q;
+    reg [4*NODE_W-1:0] pending_node_q;
+    reg [8:0]          pending_drop_q;
+    reg [44:0]         known_end_q;
 
     reg              item_valid [0:11];
     reg [8:0]        item_end [0:11];
@@ -395,7 +395,7 @@ module cuc_tree_walker (
         any_pending = 1'b0;
         for (i = 0; i < 4; i = i + 1) begin
             item_valid[i] = pending_valid_q[i];
-            item_node[i] = pending_node_q[i];
+            item_node[i] = pending_node_q[NODE_W*i +: NODE_W];
             any_pending = any_pending | item_valid[i];
         end
         for (i = 0; i < 8; i = i + 1) begin
@@ -406,7 +406,7 @@ module cuc_tree_walker (
             item_end[i] = item_node[i][17:9];
         end
         for (k = 0; k < 5; k = k + 1) begin
-            known_end[k] = known_end_q[k];
+            known_end[k] = known_end_q[9*k +: 9];
         end
 
         // open group waits for the next row, the rest is closed
@@ -439,8 +439,8 @@ module cuc_tree_walker (
                     same[i][j] = compare_grouped_q[i-4];
                     beats[i][j] = (item_end[i] > item_end[j]);
                 end else begin
-                    same[i][j] = compare_same_q[i-4][j-4];
-                    beats[i][j] = compare_beats_q[i-4][j-4];
+                    same[i][j] = compare_same_q[8*(i-4)+j-4];
+                    beats[i][j] = compare_beats_q[8*(i-4)+j-4];
                 end
             end
             spare_beats[i] = (i >= 4) && (pending_drop_q >= item_end[i]);
@@ -631,7 +631,7 @@ module cuc_tree_walker (
 
     always @(posedge pending_clk) begin
         for (k = 0; k < 4; k = k + 1) begin
-            pending_node_q[k] <= keep_node[k];
+            pending_node_q[NODE_W*k +: NODE_W] <= keep_node[k];
         end
     end
 
@@ -644,7 +644,7 @@ module cuc_tree_walker (
 
     always @(posedge known_clk) begin
         for (k = 0; k < 5; k = k + 1) begin
-            known_end_q[k] <= flight_first_row ? 9'd0 : next_known[k];
+            known_end_q[9*k +: 9] <= flight_first_row ? 9'd0 : next_known[k];
         end
     end
 
@@ -721,9 +721,9 @@ module cuc_tree_walker (
     reg        union_valid_q;
     reg        union_last_q;
     reg [7:0]  union_match_q;
-    reg [8:0]  union_start_q [0:7];
-    reg [8:0]  union_end_q [0:7];
-    reg [8:0]  union_prefix_q [0:7];
+    reg [71:0] union_start_q;
+    reg [71:0] union_end_q;
+    reg [71:0] union_prefix_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -741,9 +741,9 @@ module cuc_tree_walker (
         union_last_q <= compare_last_row;
         union_match_q <= compare_match_q;
         for (k = 0; k < 8; k = k + 1) begin
-            union_start_q[k] <= compare_node_q[NODE_W*k +: 9];
-            union_end_q[k] <= compare_node_q[NODE_W*k + 9 +: 9];
-            union_prefix_q[k] <= close_prefix[k];
+            union_start_q[9*k +: 9] <= compare_node_q[NODE_W*k +: 9];
+            union_end_q[9*k +: 9] <= compare_node_q[NODE_W*k + 9 +: 9];
+            union_prefix_q[9*k +: 9] <= close_prefix[k];
         end
     end
 
@@ -754,15 +754,15 @@ module cuc_tree_walker (
     reg [8:0] past_start;
     reg       part_valid_q;
     reg       part_last_q;
-    reg [8:0] part_q [0:7];
+    reg [71:0] part_q;
 
     always @* begin
         for (i = 0; i < 8; i = i + 1) begin
-            past_prefix = (union_end_q[i] > union_prefix_q[i]) ? (union_end_q[i] - union_prefix_q[i]) : 9'd0;
-            past_start = (union_end_q[i] > union_start_q[i]) ? (union_end_q[i] - union_start_q[i]) : 9'd0;
+            past_prefix = (union_end_q[9*i +: 9] > union_prefix_q[9*i +: 9]) ? (union_end_q[9*i +: 9] - union_prefix_q[9*i +: 9]) : 9'd0;
+            past_start = (union_end_q[9*i +: 9] > union_start_q[9*i +: 9]) ? (union_end_q[9*i +: 9] - union_start_q[9*i +: 9]) : 9'd0;
             if (!union_match_q[i]) begin
                 union_part[i] = 9'd0;
-            end else if (union_prefix_q[i] > union_start_q[i]) begin
+            end else if (union_prefix_q[9*i +: 9] > union_start_q[9*i +: 9]) begin
                 union_part[i] = past_prefix;
             end else begin
                 union_part[i] = past_start;
@@ -781,7 +781,7 @@ module cuc_tree_walker (
     always @(posedge clk) begin
         part_last_q <= union_last_q;
         for (k = 0; k < 8; k = k + 1) begin
-            part_q[k] <= union_part[k];
+            part_q[9*k +: 9] <= union_part[k];
         end
     end
 
@@ -790,7 +790,7 @@ module cuc_tree_walker (
     always @* begin
         union_sum = {1'b0, close_sum_q};
         for (i = 0; i < 8; i = i + 1) begin
-            union_sum = union_sum + {1'b0, part_q[i]};
+            union_sum = union_sum + {1'b0, part_q[9*i +: 9]};
         end
     end
 

@@ -264,7 +264,7 @@ module cuc_uplane_checker #(
     // packets waiting in the delay line
     localparam PACKET_W = 37;
 
-    reg  [PACKET_W-1:0] packet [0:7];
+    wire [PACKET_W-1:0] packet [0:7];
     reg  [2:0]          packet_read;
     reg  [2:0]          packet_write;
 
@@ -286,11 +286,19 @@ module cuc_uplane_checker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (packet_push) begin
-            packet[packet_write] <= {bubbles_q, close, walked, format_bad, ~tree_ok, stream, slot, symbol, first_prb, count};
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_packet
+            reg [PACKET_W-1:0] fields;
+
+            always @(posedge clk) begin
+                if (packet_push && packet_write == g) begin
+                    fields <= {bubbles_q, close, walked, format_bad, ~tree_ok, stream, slot, symbol, first_prb, count};
+                end
+            end
+
+            assign packet[g] = fields;
         end
-    end
+    endgenerate
 
     wire [PACKET_W-1:0] head_packet = packet[packet_read];
     wire [1:0] packet_bubbles = head_packet[36:35];
@@ -307,7 +315,7 @@ module cuc_uplane_checker #(
     // close results, in order
     wire       close_done;
     wire [8:0] close_allocated;
-    reg  [8:0] close_result [0:7];
+    wire [8:0] close_result [0:7];
     reg  [2:0] close_read;
     reg  [2:0] close_write;
     reg  [3:0] close_level;
@@ -329,11 +337,19 @@ module cuc_uplane_checker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (close_done) begin
-            close_result[close_write] <= close_allocated;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_close
+            reg [8:0] allocated;
+
+            always @(posedge clk) begin
+                if (close_done && close_write == g) begin
+                    allocated <= close_allocated;
+                end
+            end
+
+            assign close_result[g] = allocated;
         end
-    end
+    endgenerate
 
     // reader: first and close entries leave at least four cycles apart
     reg        read_first;
