@@ -64,7 +64,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=filter +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

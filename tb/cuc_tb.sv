@@ -538,8 +538,7 @@ package cuc_bench_pkg;
       entry = expected.pop_front();
       if (vif.sm_data !== entry.result.data || vif.sm_bank !== entry.result.bank || vif.sm_row !== entry.result.row ||
           vif.sm_beam !== entry.result.beam || vif.sm_re_beam !== entry.result.re_beam)
-        fail($sformatf({"east write of stream %0d slot %0d symbol %0d PRB %0d: bank %0d row %0d beam %h re %h, ",
-                        "expected bank %0d row %0d beam %h re %h%s"},
+        fail($sformatf("east write of stream %0d slot %0d symbol %0d PRB %0d: bank %0d row %0d beam %h re %h, expected bank %0d row %0d beam %h re %h%s",
                        entry.result.stream, entry.result.slot, entry.result.symbol, entry.result.prb, vif.sm_bank,
                        vif.sm_row, vif.sm_beam, vif.sm_re_beam, entry.result.bank, entry.result.row,
                        entry.result.beam, entry.result.re_beam,
@@ -1225,6 +1224,7 @@ package cuc_tests_pkg;
         "reset_both": test_reset_both();
         "reset_sweep": test_reset_sweep();
         "random": test_random();
+        "filter": test_filter();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
@@ -1515,6 +1515,74 @@ package cuc_tests_pkg;
       expect_delta(UP_TOO_MANY, 1, "nine and one");
       expect_delta(PRB_WRITTEN, 9, "nine and one");
       finish_case("nine and one");
+
+      // new symbol across a bitmap row
+      take_snapshot();
+      push_section(26, 0, 0, 14, 0, 0, 12'hfff, 26);
+      push_cplane(cutoff_beat(26, 0));
+      wait_build();
+      push_prbs(26, 0, 0, 0, 200);
+      push_prbs(26, 0, 2, 63, 3);
+      push_prbs(26, 0, 2, 127, 2);
+      push_prbs(26, 0, 2, 190, 4);
+      wait_quiet();
+      expect_delta(PRB_WRITTEN, 209, "new symbol across rows");
+      expect_delta(UP_DUPLICATE, 0, "new symbol across rows");
+      finish_case("new symbol across rows");
+
+      // second row of a section that starts one PRB before it
+      take_snapshot();
+      push_prbs(26, 0, 4, 64, 8);
+      push_prbs(26, 0, 4, 200, 8);
+      push_prbs(26, 0, 4, 63, 3);
+      push_prbs(26, 0, 4, 140, 4);
+      push_prbs(26, 0, 4, 191, 12);
+      push_prbs(26, 0, 4, 127, 2);
+      wait_quiet();
+      expect_delta(UP_DUPLICATE, 2 + 3, "second row prefetch");
+      expect_delta(PRB_WRITTEN, 8 + 8 + 1 + 4 + 9 + 2, "second row prefetch");
+      finish_case("second row prefetch");
+
+      // format beats in another bitmap row, then a duplicate there
+      take_snapshot();
+      push_prbs(26, 0, 6, 64, 6);
+      push_prbs(26, 0, 6, 130, 2);
+      push_prbs(26, 0, 6, 62, 1, 6);
+      push_prbs(26, 0, 6, 64, 2);
+      wait_quiet();
+      expect_delta(PRB_WRITTEN, 9, "format beats across rows");
+      expect_delta(UP_FORMAT, 5, "format beats across rows");
+      expect_delta(UP_DUPLICATE, 2, "format beats across rows");
+      for (int symbol = 0; symbol < 7; symbol++) push_close(26, 0, symbol);
+      finish_case("format beats across rows");
+
+      // tree invalidated by a newer cutoff, then freed by its last close
+      take_snapshot();
+      push_section(29, 1, 0, 14, 0, 0, 12'hfff, 29);
+      push_cplane(cutoff_beat(29, 1));
+      wait_build();
+      for (int i = 0; i < n_sections; i++) push_section(29, 3, 0, 14, 10 * i, 10, 12'hfff, 300 + i);
+      push_cplane(cutoff_beat(29, 3));
+      wait_cplane_sent();
+      core_cycles(6);
+      push_prbs(29, 1, 0, 0, 2);
+      wait_build();
+      push_prbs(29, 3, 0, 0, 20);
+      push_prbs(29, 3, 13, 30, 10);
+      push_close(29, 3, 13);
+      wait_quiet();
+      push_section(29, 3, 0, 14, 0, 0, 12'hfff, 31);
+      push_cplane(cutoff_beat(29, 3));
+      wait_build();
+      push_prbs(29, 1, 0, 0, 2);
+      push_prbs(29, 5, 0, 0, 2);
+      wait_quiet();
+      expect_delta(UP_SLOT, 2 + 2, "released tree");
+      expect_delta(UP_LATE, 2, "released tree");
+      expect_delta(PRB_WRITTEN, 30, "released tree");
+      expect_delta(CP_LATE, 0, "released tree");
+      expect_delta(SECTIONS, 1 + n_sections + 1, "released tree");
+      finish_case("released tree");
     endtask
 
     // drop reasons and registers
@@ -1714,6 +1782,37 @@ package cuc_tests_pkg;
       expect_register(ADDR_STATUS, {18'd0, 6'(n_sections), 8'h02}, "STATUS");
       expect_register(ADDR_ID, BLOCK_ID, "ID");
       finish_case("interrupt");
+
+      // second event of every kind after the clear
+      clear_irq_status();
+      push_section(24, 0, 0, 14, 0, 10, 12'hfff, 1);
+      push_section(24, 0, 0, 14, 10, 10, 12'h0ff, 2);
+      push_section(24, 0, 0, 14, 20, 10, 12'hfff, 3);
+      push_section(24, 0, 0, 14, 25, 5, 12'h001, 4);
+      for (int i = 0; i < 5; i++) push_section(24, 0, 0, 14, 40, 2, 12'h001 << i, 5 + i);
+      push_cplane(section_beat(24, 0, 14, 1, 0, 1, 12'hfff, 1));
+      push_cplane(cutoff_beat(24, 0));
+      push_section(24, 0, 0, 14, 0, 1, 12'hfff, 10);
+      for (int i = 0; i <= n_sections; i++) push_section(25, 0, 0, 14, i, 1, 12'hfff, i);
+      push_section(25, 2, 0, 14, 0, 1, 12'hfff, 1);
+      wait_build();
+      push_prbs(24, 0, 0, 10, 2);
+      push_prbs(24, 0, 0, 25, 2);
+      push_prbs(24, 0, 0, 31, 1);
+      push_prbs(24, 0, 0, 40, 2);
+      push_prbs(24, 0, 0, 3, 2);
+      push_prbs(24, 0, 0, 3, 2);
+      push_prbs(24, 0, 14, 0, 3);
+      push_prbs(24, 7, 0, 0, 1);
+      push_close(24, 0, 0);
+      push_close(24, 0, 0);
+      push_prbs(24, 0, 0, 5, 1);
+      wait_quiet();
+      if (model.irq_status[15:2] !== 14'h3fff)
+        fail($sformatf("second events: model IRQ_STATUS %h lacks an event", model.irq_status));
+      finish_case("second events");
+      clear_irq_status();
+      check_irq_status("second events cleared");
     endtask
 
     // credits and delay line
@@ -1785,6 +1884,23 @@ package cuc_tests_pkg;
       push_close(6, 0, 1);
       push_close(7, 0, 1);
       finish_case("credits");
+
+      // close results queued behind a PRB without credit
+      push_section(8, 0, 0, 14, 0, 0, 12'hfff, 8);
+      for (int s = 9; s < 16; s++) push_section(s, 0, 0, 14, s, 10 * (s - 8), 12'hfff, s);
+      for (int s = 8; s < 16; s++) push_cplane(cutoff_beat(s, 0));
+      wait_build(8);
+      for (int symbol = 0; symbol < 3; symbol++) begin
+        wait_quiet();
+        vif.credit_manual = 1'b1;
+        vif.credit_pulse = 1'b0;
+        core_cycles(4);
+        push_prbs(8, 0, symbol, 0, vif.credit_outstanding + 1);
+        for (int s = 8; s < (symbol == 1 ? 11 : 16); s++) push_close(s, 0, symbol);
+        core_cycles(300);
+        vif.credit_manual = 1'b0;
+      end
+      finish_case("queued closes");
 
       // slow memory
       vif.credit_capacity = 12;
@@ -2064,6 +2180,101 @@ package cuc_tests_pkg;
         wait_quiet(20);
         expect_delta(SECTIONS, 1, "setting across fabric reset");
         check_counters("settings, fabric reset");
+      end
+    endtask
+
+    // dense trees: start groups, tied and varied ends, symbol ranges
+    function void plan_dense(int stream, int slot, output int span);
+      int quarters [4] = '{12'h007, 12'h038, 12'h1c0, 12'he00};
+      int count = model.prb_count[stream];
+      int starts [$];
+      int ends [$];
+      int sections = random_range(n_sections / 2, n_sections);
+      int first = plan_beats.size();
+
+      span = random_range(count < 16 ? count : 16, count < 90 ? count : 90);
+      starts.push_back(0);
+      repeat (random_range(0, 7)) starts.push_back(random_range(1, span - 2));
+      repeat (random_range(1, 4)) ends.push_back(random_range(2, span));
+
+      // half the trees tile every quarter of the REs, so most PRBs pass
+      if (chance(50)) begin
+        for (int q = 0; q < 4; q++) begin
+          int pieces = random_range(1, 4);
+          int cuts [$];
+          cuts.push_back(0);
+          for (int c = 1; c < pieces; c++) begin
+            int cut = chance(50) ? starts[random_range(0, starts.size() - 1)] : random_range(1, span - 1);
+            if (cut > cuts[cuts.size() - 1]) cuts.push_back(cut);
+          end
+          cuts.push_back(span);
+          for (int c = 0; c + 1 < cuts.size(); c++)
+            plan_beats.push_back(section_beat(stream, slot, 0, 14, cuts[c], cuts[c + 1] - cuts[c], quarters[q],
+                                              random_range(0, 32767)));
+        end
+        sections = random_range(0, 3);
+        if (sections > n_sections - (plan_beats.size() - first)) sections = n_sections - (plan_beats.size() - first);
+      end
+
+      for (int i = 0; i < sections; i++) begin
+        int start = starts[random_range(0, starts.size() - 1)];
+        int stop = chance(40) ? ends[random_range(0, ends.size() - 1)] : random_range(start + 1, span);
+        int symbol_first = 0;
+        int symbol_count = 14;
+        int mask;
+        if (stop <= start) stop = start + 1;
+        if (chance(25)) begin
+          symbol_first = random_range(0, 7);
+          symbol_count = random_range(1, 14 - symbol_first);
+        end
+        case (random_range(0, 9))
+          0, 1, 2, 3, 4, 5: mask = quarters[random_range(0, 3)];
+          6: mask = 12'h03f;
+          7: mask = 12'hfc0;
+          default: mask = random_range(1, 12'hfff);
+        endcase
+        plan_beats.push_back(section_beat(stream, slot, symbol_first, symbol_count, start,
+                                          (stop == count && chance(50)) ? 0 : stop - start, mask,
+                                          random_range(0, 32767)));
+      end
+      shuffle_plan(first);
+      push_plan();
+    endfunction
+
+    task test_filter();
+      int rounds = 24;
+      int symbols = 6;
+      int spans [32];
+      void'($value$plusargs("rounds=%d", rounds));
+
+      for (int s = 0; s < 32; s++) begin
+        int count = random_range(40, 273);
+        write_stream_cfg(s, stream_cfg_value(random_range(0, 2), count, random_range(0, 273 - count)));
+      end
+      settle_settings();
+
+      for (int round = 0; round < rounds; round++) begin
+        int slot = (round / 4) & 15;
+        int first_stream = 8 * (round % 4);
+
+        for (int s = first_stream; s < first_stream + 8; s++) begin
+          plan_dense(s, slot, spans[s]);
+          push_cplane(cutoff_beat(s, slot));
+        end
+        wait_build(8);
+
+        // sections of every start and length inside the tree
+        for (int symbol = 0; symbol < symbols; symbol++) begin
+          for (int s = first_stream; s < first_stream + 8; s++) begin
+            repeat (random_range(2, 4)) begin
+              int start = random_range(0, spans[s] - 1);
+              push_prbs(s, slot, symbol, start, random_range(1, spans[s] - start));
+            end
+          end
+        end
+        for (int symbol = 0; symbol < symbols; symbol++)
+          for (int s = first_stream; s < first_stream + 8; s++) push_close(s, slot, symbol);
+        finish_case($sformatf("filter round %0d", round));
       end
     endtask
 
