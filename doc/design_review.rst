@@ -28,7 +28,7 @@ First review
      - S0 to S3 cover PRBs 0 to 99 with disjoint reMasks and S4 covers PRBs 10 to 11. At PRB 12 the expired S4 still stands at the queue head, so PRBs 12 to 99 are dropped as more than four.
      - high
      - Retire an interval when its end is at or below the current PRB, discard expired head nodes without admitting them, and count more than four only for head nodes active at the current PRB.
-     - ``review`` (a fifth short interval inside four long ones, and one admitted after one of the four ends)
+     - ``review`` (a fifth short interval inside four long ones, and one admitted after one of the four ends), ``filter`` (dense trees with tied ends)
    * - R3
      - A slot buffer reused with 20 sections after one with 32 still holds nodes 20 to 23 of the older tree in its last row, and the walk pushes them.
      - medium
@@ -101,4 +101,4 @@ Second review
      - Nine sections cover only PRB 0 and a tenth covers PRBs 1 to 9. At PRB 1 five expired nodes stand before the valid one, more than the window can discard in a cycle, so PRB 1 is dropped.
      - medium
      - Nodes are filtered before the admit queue, outside the loop, so that the window never meets more expired nodes than it can discard.
-     - ``review`` (nine sections on PRB 0 and a tenth on PRBs 1 to 9)
+     - ``review`` (nine sections on PRB 0 and a tenth on PRBs 1 to 9), ``filter``
