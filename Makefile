@@ -17,6 +17,7 @@ empty =
 space = $(empty) $(empty)
 
 include $(BLOCK_DIR)/setup.mk
+include $(BLOCK_DIR)/finish.mk
 include $(FLOW_LIB)/asap7.mk
 include $(sort $(wildcard tools/*.mk))
 
@@ -29,7 +30,7 @@ export DESIGN BLOCK_DIR FLOW_LIB BUILD_DIR LOG_DIR REPORT_DIR THREADS RTL_FILES 
 # stage reruns when an input changes, whatever the file dates say.
 content_key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(wildcard tools/*.mk)
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk
 synth_KEY := $(call content_key,$(DESIGN_TOP) $(RTL_FILES) $(LIB_FILES) $(DONT_USE_CELLS),$(SYNTH_INPUTS))
 synth_STAMP := $(STAMP_DIR)/synth.$(synth_KEY)
 
@@ -47,9 +48,10 @@ $(synth_STAMP):
 LAYOUT_VALUES = $(foreach setting,$(BLOCK_SETTINGS) $(PLATFORM_SETTINGS),$(setting)=$($(setting)))
 LAYOUT_COMMON = $(FLOW_LIB)/open.tcl $(FLOW_LIB)/save.tcl $(BLOCK_DIR)/setup.mk $(FLOW_LIB)/asap7.mk $(SDC_FILE)
 
-# stage, stage before, own inputs
+# stage, stage before, own inputs, own settings
 define layout_stage
-$(1)_KEY := $$(call content_key,$$($(2)_KEY) $$(LAYOUT_VALUES),$$(LAYOUT_COMMON) $(FLOW_LIB)/$(1).tcl $(3))
+$(1)_KEY := $$(call content_key,$$($(2)_KEY) $$(LAYOUT_VALUES)$$(if $(4), $$(foreach setting,$(4),$$(setting)=$$($$(setting)))),\
+    $$(LAYOUT_COMMON) $(FLOW_LIB)/$(1).tcl $(3))
 $(1)_STAMP := $$(STAMP_DIR)/$(1).$$($(1)_KEY)
 .PHONY: $(1)
 $(1): $$($(1)_STAMP)
@@ -73,8 +75,86 @@ $(eval $(call layout_stage,scan_stitch,global_place,))
 $(eval $(call layout_stage,repair,scan_stitch,))
 $(eval $(call layout_stage,detail_place,repair,))
 
-.PHONY: place checks equiv check image ci versions clean
+# From the clock tree on, a stage keys on its own settings in finish.mk, so that a change reruns
+# the flow from the stage that reads it.
+$(eval $(call layout_stage,cts,detail_place,$(BLOCK_DIR)/clock.tcl,$(CTS_SETTINGS)))
+$(eval $(call layout_stage,cts_repair,cts,$(BLOCK_DIR)/clock.tcl,$(CTS_REPAIR_SETTINGS)))
+$(eval $(call layout_stage,global_route,cts_repair,$(BLOCK_DIR)/route.tcl,$(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,detail_route,global_route,,$(DETAIL_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,final,detail_route,,$(FINAL_SETTINGS)))
+
+# GDS: the final DEF streamed with the kit's layer map, with the cells filled in from the kit's GDS
+FINAL_GDS = $(BUILD_DIR)/final.gds
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(final_STAMP) $(FLOW_LIB)/merge_gds.py
+	@echo "gds: $@"
+	@start=$$(date +%s); \
+	 klayout -zz -r $(FLOW_LIB)/merge_gds.py -rd lyt=$(KLAYOUT_TECH) -rd def_file=$(BUILD_DIR)/final.def \
+	   -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(GDS_FILES)" \
+	   -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd gds_out=$@ > $(LOG_DIR)/gds.log 2>&1 \
+	   || { tail -20 $(LOG_DIR)/gds.log; exit 1; }; \
+	 echo "gds $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+
+# Hand-off views: SPEF and a timing model for each corner, each in a session of its own, from an
+# SDC without the outside driver, which the model would count into every arc. Then the abstract,
+# the netlist and the constraints of each mode.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow fast typical
+VIEW_LIBS_slow = $(LAYOUT_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+VIEW_LIBS_typical = $(TYPICAL_LIB_FILES)
+MODE_SDC_func = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
+views_STAMP := $(STAMP_DIR)/views.$(final_KEY)
+views: $(views_STAMP) $(FINAL_GDS)
+$(views_STAMP): $(final_STAMP) $(FLOW_LIB)/views_corner.tcl $(FLOW_LIB)/views_abstract.tcl $(FLOW_LIB)/views_sdc.tcl
+	@rm -f $(STAMP_DIR)/views.*
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: $(VIEW_DIR)"
+	@grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_DIR)/$(DESIGN)_model.sdc
+	@start=$$(date +%s); \
+	 $(foreach corner,$(VIEW_CORNERS),IN_DB=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) \
+	   VIEW_LIB_FILES="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_model.sdc RCX_RULES=$(RCX_RULES) \
+	   $(PNR) $(FLOW_LIB)/views_corner.tcl > $(LOG_DIR)/views_$(corner).log 2>&1 \
+	   || { tail -20 $(LOG_DIR)/views_$(corner).log; exit 1; };) \
+	 IN_DB=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) $(PNR) $(FLOW_LIB)/views_abstract.tcl > $(LOG_DIR)/views_abstract.log 2>&1 \
+	   || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }; \
+	 $(foreach mode,$(CHECK_MODES),IN_DB=$(BUILD_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(mode) \
+	   VIEW_MODE_SDC=$(MODE_SDC_$(mode)) $(PNR) $(FLOW_LIB)/views_sdc.tcl > $(LOG_DIR)/views_sdc_$(mode).log 2>&1 \
+	   || { tail -20 $(LOG_DIR)/views_sdc_$(mode).log; exit 1; };) \
+	 echo "views $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+	@touch $@
+
+# Clock skew and insertion delay at the port registers and the macros, each mode at both corners,
+# on the final layout with its extracted parasitics. Port registers may stand 5% of the period or
+# 30 ps from their mean, whichever is more, and the macros' mean 40 ps from theirs.
+CLOCK_DEF ?= $(BUILD_DIR)/final.def
+CLOCK_CORNERS = slow fast
+CLOCK_LIBS_slow = $(LAYOUT_LIB_FILES)
+CLOCK_LIBS_fast = $(FAST_LIB_FILES)
+clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
+	@failed=0; \
+	 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	   CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(MODE_SDC_$(mode)) \
+	   $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+	   CLOCK_LIB_FILES="$(CLOCK_LIBS_$(corner))" CLOCK_MACROS="$(MACROS)" CLOCK_REPORT=$(REPORT_DIR)/clock_$(mode)_$(corner).txt \
+	   PORT_SKEW_SHARE=0.05 PORT_SKEW_FLOOR=30 MACRO_OFFSET_LIMIT=40 \
+	   $(OPENROAD) scripts/clock_skew.tcl > $(LOG_DIR)/clock_$(mode)_$(corner).log 2>&1 \
+	   || { grep -h '^FAIL' $(REPORT_DIR)/clock_$(mode)_$(corner).txt || tail -5 $(LOG_DIR)/clock_$(mode)_$(corner).log; failed=1; };)) \
+	 cat $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(mode)_$(corner).txt)) \
+	   2>/dev/null | grep -v '^mode' || true; \
+	 exit $$failed
+
+# The whole sign-off: every check, both modes, every corner. It takes about 20 minutes and up to
+# 36 GB, so only one may run at a time. signoff_timing runs slack and electrical alone.
+signoff: $(FINAL_GDS)
+	$(SIGNOFF)
+signoff_timing: $(FINAL_GDS)
+	$(SIGNOFF) --only slack,electrical
+
+.PHONY: place route checks equiv check image ci versions clean gds views clock_check signoff signoff_timing
 place: detail_place checks
+route: final
 
 # Placement, macro, supply and constraint checks. CHECK_DB and CHECK_SDC_<mode> can point them at other files.
 CHECK_DB ?= $(BUILD_DIR)/detail_place.odb
@@ -122,7 +202,7 @@ image: $(detail_place_STAMP)
 # layout's constraints and taps, and the floorplan. Every step runs, and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
-CI_STEPS = sources place equiv early floorplan
+CI_STEPS = sources place equiv early floorplan scan reset
 ci:
 	@passed=0; failed=0; \
 	 for step in $(CI_STEPS); do \
@@ -136,15 +216,45 @@ ci:
 
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci_sources:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 ci_place: place
 ci_equiv: equiv
 ci_early: place
 	$(SIGNOFF) --early $(BUILD_DIR)/detail_place.def
 ci_floorplan: check
+ci_scan: place
+	$(MAKE) --no-print-directory scan-shift
+ci_reset: reset-xcheck
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(SYNTH_NETLIST)
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(SYNTH_NETLIST) \
+	  $(FINAL_GDS) $(VIEW_DIR)
+
+# Scan shift through every chain of the placed netlist, against the chain report. It reads the
+# database as it stands and does not rerun the flow. SCAN_NETLIST can point it at another netlist.
+SCAN_DB ?= $(BUILD_DIR)/detail_place.odb
+SCAN_DIR = $(BUILD_DIR)/scan_shift
+SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
+
+# The kit's dff.v repeats flops that its sequential models already hold.
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).v)
+
+$(SCAN_DIR)/placed.v: $(SCAN_DB) scripts/scan_netlist.tcl
+	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
+	@IN_DB=$(SCAN_DB) NETLIST=$@ $(PNR) scripts/scan_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/scan_netlist.log; exit 1; }
+
+.PHONY: scan-shift reset-xcheck
+scan-shift: $(SCAN_NETLIST)
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(REPORT_DIR)/scan_chains.txt \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench tb/scan/scan_shift_tb.sv --work $(SCAN_DIR)
+
+# Four-state reset run of the RTL with every input idle. RESET_RTL can swap in other sources.
+RESET_RTL ?= $(RTL_FILES)
+reset-xcheck:
+	@python3 scripts/reset_xcheck.py --sources $(RESET_RTL) $(wildcard tb/models/*.v) \
+	  --bench tb/scan/reset_xcheck_tb.sv --work $(BUILD_DIR)/reset_xcheck

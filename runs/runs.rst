@@ -69,3 +69,13 @@ routing.
      -
      - 27 574
      - `window loop <place-window.rst>`_
+   * - route-first
+     - 5df8b82 + flow changes
+     - GDS
+     - see record
+     - 0
+     - -2.9 (FF, sign-off)
+     - 5
+     - 0
+     - 28 499
+     - `first route <route-first.rst>`_

@@ -41,7 +41,8 @@ proc macro_height {name} {
 }
 
 # A pair faces its pins into one channel: the west macro mirrored, the east one upright.
-# Returns the x just past the pair, on the site grid.
+# Returns the x one site past the pair, on the site grid: the macros' M4 obstructions fill them
+# to the edge, and the next site alone left 20 nm between pairs, under the M4 spacing.
 proc place_pair {west east x y} {
     global core_left site_width
     set east_x [on_grid [expr {$x + [macro_width $west] + $::env(PIN_CHANNEL)}] $core_left $site_width]
@@ -49,7 +50,7 @@ proc place_pair {west east x y} {
     place_macro -macro_name $east -location [list $east_x $y] -orientation R0
     set channel [list [expr {$x + [macro_width $west]}] $y $east_x [expr {$y + [macro_height $west]}]]
     keep_channel_open $channel
-    on_grid [expr {$east_x + [macro_width $east]}] $core_left $site_width
+    on_grid [expr {$east_x + [macro_width $east] + $site_width}] $core_left $site_width
 }
 
 # The placer fills pin channels with logic, which then blocks the macro pins.
@@ -129,6 +130,13 @@ set x [expr {$core_left + floor(($core_right - $pair_width - $core_left) / $site
 foreach {west east} $east_banks {
     set x [place_pair $west $east $x $north_y]
 }
+
+# The buses from the east tree banks pass through the gap north of the keep-out and fan out at
+# both of its ends. Logic placed in those mouths left them no tracks, so both get a soft blockage.
+set mouth_left [expr {[[[$block findInst [lindex $west_banks end]] getBBox] xMax] / double($dbu)}]
+keep_channel_open [list $mouth_left $keepout_top [expr {$mouth_left + $::env(GAP_MOUTH_WIDTH)}] $core_top]
+set mouth_right [expr {[[[$block findInst [lindex $east_banks 0]] getBBox] xMin] / double($dbu)}]
+keep_channel_open [list [expr {$mouth_right - $::env(GAP_MOUTH_WIDTH)}] $keepout_top $mouth_right $core_top]
 
 # south row: descriptor banks, then bitmaps
 set x $core_left

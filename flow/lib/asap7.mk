@@ -12,11 +12,16 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The first file sets the time unit (ps), so the macros come last. Synthesis maps to the first
-# flavours, and the layout's repair may also take the faster ones.
-vt_libs = $(foreach vt,$(1),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# flavours, and the layout's repair may also take the faster ones. The FF set has a later copy of
+# one file, which the date pattern leaves out.
+vt_libs = $(foreach vt,$(1),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_2[12]*.lib*)))
 MACRO_LIB_FILES = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-LIB_FILES = $(call vt_libs,$(VT_FLAVORS)) $(MACRO_LIB_FILES)
-LAYOUT_LIB_FILES = $(call vt_libs,$(VT_FLAVORS) $(REPAIR_VT_FLAVORS)) $(MACRO_LIB_FILES)
+LIB_FILES = $(call vt_libs,$(VT_FLAVORS),SS) $(MACRO_LIB_FILES)
+LAYOUT_LIB_FILES = $(call vt_libs,$(VT_FLAVORS) $(REPAIR_VT_FLAVORS),SS) $(MACRO_LIB_FILES)
+
+# The macros have a typical view only, which serves every corner.
+FAST_LIB_FILES = $(call vt_libs,$(VT_FLAVORS) $(REPAIR_VT_FLAVORS),FF) $(MACRO_LIB_FILES)
+TYPICAL_LIB_FILES = $(call vt_libs,$(VT_FLAVORS) $(REPAIR_VT_FLAVORS),TT) $(MACRO_LIB_FILES)
 
 # DFFHQx4 and the asynchronous flops have no scan twin, and the scan flops come in by the swap.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
@@ -29,6 +34,13 @@ RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 SCAN_FLOP_PREFIX = SDFH
 FLOP_PATTERN = DFFHQN*
 
-PLATFORM_SETTINGS = PLATFORM_DIR LIB_FILES LAYOUT_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SITE TAP_CELL \
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS: the kit ships no layout of the fakeram and fakeregfile macros, so they stay empty cells.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake*
+
+PLATFORM_SETTINGS = PLATFORM_DIR LIB_FILES LAYOUT_LIB_FILES FAST_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SITE TAP_CELL \
     TAP_DISTANCE TRACKS_TCL RC_TCL SCAN_FLOP_PREFIX FLOP_PATTERN
 export $(PLATFORM_SETTINGS)
