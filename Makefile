@@ -198,6 +198,10 @@ IMAGE ?= doc/$(DESIGN)_placed.png
 image: $(detail_place_STAMP)
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/detail_place.def IMAGE=$(IMAGE) $(OPENROAD) $(FLOW_LIB)/image.tcl
 
+ROUTED_IMAGE ?= doc/$(DESIGN)_routed.png
+image_routed:
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/final.def IMAGE=$(ROUTED_IMAGE) $(OPENROAD) $(FLOW_LIB)/image_routed.tcl
+
 # Landing checks: sources, the flow through placement with its checks, equivalence, the placed
 # layout's constraints and taps, and the floorplan. Every step runs, and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml

@@ -125,3 +125,9 @@ sources.VSS = [
     ["M8", 90.0, 157.36], ["M8", 130.0, 157.36], ["M8", 170.0, 157.36], ["M8", 210.0, 157.36],
     ["M8", 250.0, 157.36],
 ]
+
+# AHB inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a single transfer is taken alike as NONSEQ or SEQ, and no register holds bits above 19"
