@@ -134,3 +134,23 @@ metal, so the tree is routed with default rules after all.
 Placement density around the active window was not measured. The core
 stays at 66% utilization on the planning outline, which is the root of the
 routing pressure.
+
+Sign-off
+--------
+
+The first sign-off pass on this layout (the run of ``make signoff``, cut short
+before its verdict line, and items read from its checks) left these items,
+each in signoff/pending with its figure:
+
+::
+
+   structure    13 unread inputs (ahb_htrans[0], ahb_hwdata[31:20]): now listed as allowed
+   electrical   43 ports without a buffer
+   slack        hold at FF -2.9 ps, one endpoint (scan_in[4]), in func and in shift
+   ir           static drop 12.85% on VDD and 12.53% on VSS against 3%,
+                worst at the delay-line register file g_line[0]
+
+Placement, grid, LVS, crossings, rtl, equiv, macros, bench, coverage,
+power, routing, clocks, sdc, constrained, exceptions, gate-level simulation
+and setup at every corner passed in that run. DRC had not finished when it
+was read.
