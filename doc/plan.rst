@@ -361,26 +361,39 @@ The budgets count from the mean clock arrival at the port registers.
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2. It is fixed at RTL freeze from 52%
-utilization, where utilization is the synthesized standard-cell area plus
-the macro area over the core area less the keep-out. Until then we place on
-the planning outline of 255 x 170 um.
+The RTL is frozen at commit 5e987ef, the last change to rtl/. From then on an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. The outline is a rectangle of 3:2, fixed at RTL freeze from 52%
+utilization at start. Utilization at start is the synthesized standard-cell area plus
+the macro area, over the core area less the keep-out. The frozen RTL
+synthesizes to 11 782.0 um2 of standard cells. With the macros at their
+drawn size (13 576.6 um2) that is 25 358.6 um2, so the core less the keep-out
+must be 48 767 um2 and the core, with the keep-out at 6% of it, about
+51 880 um2. The macros' Liberty areas are 2% under their drawn size, so we
+count the drawn one. We keep a margin of 2.16 um
+(eight M5 pitches) between the die and the core, and round the core to whole
+rows of 0.27 um and sites of 0.054 um with the die at 3:2.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Core (planning)
-     - 255 x 170 um = 43 350 um2
+   * - Die (outline)
+     - 284.31 x 189.54 um = 53 888 um2, aspect 1.500
+   * - Core
+     - 279.99 x 185.22 um = 51 860 um2 (686 rows of 5 185 sites)
    * - Keep-out
-     - 51 x 51 um = 2 601 um2 (6%), centered at 68% of width and height: x 147.9 to 198.9 um, y 90.1 to 141.1 um
+     - 55.78 x 55.89 um = 3 118 um2 (6.0%), centered at 68% of the core's width and height
    * - Macro area
      - 18 x 16.72 x 42 + 4 x 8.36 x 28 = 13 577 um2
-   * - Room for standard cells at 52%
-     - 0.52 x (43 350 - 2 601) - 13 577 = 7 613 um2
+   * - Utilization at start
+     - 25 358.6 / (51 860 - 3 118) = 52.0%
    * - SRAM pair width
      - 2 x 16.72 + 12 (shared pin channel) = 45.44 um
+
+Scan flops, taps, the clock trees and repair add to the placed area, so the
+placed utilization is higher (see runs/).
 
 The keep-out belongs to the chip's process and temperature monitor. It gets
 a hard placement blockage and a routing blockage on every layer of the block,
@@ -400,12 +413,13 @@ All SRAM pins lie on one long edge, on M4. The 18 SRAMs therefore stand in a
 north row and a south row in face-to-face pairs, MY west of R0, so that both
 macros of a pair share one pin channel of about 12 um and their outer faces
 carry no pins. Back-to-back pairs would need a channel on both outer faces,
-which does not fit: three pairs west of the keep-out would need 148.3 um
-against 147.9. Face to face, the north row holds three pairs of tree banks
-west of the keep-out (136 of 148 um) and one pair east of it (45 of 56 um).
-The eight descriptor banks and the two bitmap macros form the south row in
-five pairs (227 um), which leaves about 28 um at the south-east for the
-register block and the AHB pins. The four register files of the delay line
+which did not fit on the planning outline (148.3 um west of the keep-out
+against 147.9) and costs a second channel for each pair. Face to face, the
+north row holds three pairs of tree banks west of the keep-out (136 of
+162.5 um) and one pair east of it (45 of 61.7 um). The eight descriptor banks
+and the two bitmap macros form the south row in five pairs (227 um), which
+leaves about 53 um at the south-east for the register block and the AHB
+pins. The four register files of the delay line
 sit near the U-plane pins on the west side. The walker and the window sit
 west of the keep-out, between the delay line and the tree banks, and the grid
 mapper sits east of it beside the east pins. The two eastern tree banks reach

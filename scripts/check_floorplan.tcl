@@ -124,7 +124,27 @@ if {$keepout eq ""} {
     result [expr {$grid_inside == 0}] keepout_grid "$grid_inside power grid shapes inside"
 }
 
-# utilization: cells and macros over the core less the keep-out
+# utilization at start: synthesized cells and macros over the core less the keep-out
+set masters {}
+set netlist [open $::env(SYNTH_NETLIST)]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(\w+)\s+\S+\s*\($} $line -> name] && [[ord::get_db] findMaster $name] ne "NULL"} {
+        dict incr masters $name
+    }
+}
+close $netlist
+set start_area 0.0
+dict for {name count} $masters {
+    set master [[ord::get_db] findMaster $name]
+    set start_area [expr {$start_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$start_area / ($core_area - $keepout_area)}]
+lassign $::env(UTILIZATION_RANGE) low high
+result [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.2f%% at start (%.0f um2 synthesized), allowed %.1f%% to %.1f%%" [expr {100 * $utilization}] $start_area \
+        [expr {100 * $low}] [expr {100 * $high}]]
+
+# placed cells, scan flops, taps and repair buffers included, for the record
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -135,10 +155,13 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-set utilization [expr {$cell_area / ($core_area - $keepout_area)}]
-lassign $::env(UTILIZATION_RANGE) low high
-result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-    [format "%.1f%%, allowed %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+puts [format "NOTE placed utilization: %.1f%%" [expr {100 * $cell_area / ($core_area - $keepout_area)}]]
+
+# outline
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+result [expr {abs($die_width / $die_height - 1.5) < 0.01}] outline_aspect \
+    [format "die %.3f x %.3f um, %.0f um2, aspect %.3f" $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 # macro orientation and face-to-face pairs
 set bad {}
