@@ -22,3 +22,8 @@ report_tns -digits 1 >> $reports/final_$corner.txt
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $reports/final_$corner.txt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $reports/final_$corner.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_$corner.txt
+
+# active window loop: paths that start and end inside the window
+set window [get_cells -quiet u_checker/u_window/*]
+report_checks -path_delay max -from $window -to $window -group_path_count 5 -format end -digits 1 > $reports/final_window_$corner.txt
+report_checks -path_delay max -from $window -to $window -digits 1 >> $reports/final_window_$corner.txt
