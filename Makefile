@@ -202,7 +202,7 @@ ROUTED_IMAGE ?= doc/$(DESIGN)_routed.png
 image_routed:
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/final.def IMAGE=$(ROUTED_IMAGE) $(OPENROAD) $(FLOW_LIB)/image_routed.tcl
 
-# Landing checks: sources, the flow through placement with its checks, equivalence, the placed
+# Landing checks: sources with coverage, the flow through placement with its checks, equivalence, the placed
 # layout's constraints and taps, and the floorplan. Every step runs, and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
@@ -220,7 +220,7 @@ ci:
 
 .PHONY: $(addprefix ci_,$(CI_STEPS))
 ci_sources:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 ci_place: place
 ci_equiv: equiv
 ci_early: place
