@@ -40,7 +40,7 @@ PLACE_DENSITY = 0.60
 # Setup repair aims this far past zero, which leaves room for the clock tree and the routed wires.
 SETUP_MARGIN = 120
 PORT_BUFFER = BUFx2_ASAP7_75t_R
-CASE_INPUTS = test_mode
+CASE_INPUTS = scan_en test_mode
 REPORT_PATH_COUNT = 50
 
 # scan: one clock per chain, and the synchronizer stages that must not end a chain
