@@ -65,7 +65,8 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=2",
-      "+test=filter +seed=3"
+      "+test=filter +seed=3",
+      "+test=ranks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1225,6 +1225,7 @@ package cuc_tests_pkg;
         "reset_sweep": test_reset_sweep();
         "random": test_random();
         "filter": test_filter();
+        "ranks": test_ranks();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
@@ -2276,6 +2277,63 @@ package cuc_tests_pkg;
           for (int s = first_stream; s < first_stream + 8; s++) push_close(s, slot, symbol);
         finish_case($sformatf("filter round %0d", round));
       end
+    endtask
+
+    // wide start groups across tree rows, ranked against the known ends
+    task test_ranks();
+      int quarters [4] = '{12'h007, 12'h038, 12'h1c0, 12'he00};
+
+      // fifth end from row 0, group closed in row 1 below it
+      take_snapshot();
+      for (int i = 0; i < 4; i++) push_section(0, 0, 0, 14, 0, 200 - 10 * i, quarters[i], 100 + i);
+      push_section(0, 0, 0, 14, 0, 30, 12'h001, 104);
+      push_section(0, 0, 0, 14, 0, 20, 12'h002, 105);
+      push_section(0, 0, 0, 14, 0, 50, 12'h004, 106);
+      push_section(0, 0, 0, 14, 10, 10, 12'h008, 107);
+      push_section(0, 0, 0, 14, 60, 10, 12'h010, 108);
+      push_cplane(cutoff_beat(0, 0));
+      wait_build();
+      push_prbs(0, 0, 0, 0, 100);
+      push_prbs(0, 0, 1, 15, 40);
+      push_prbs(0, 0, 2, 5, 95);
+      wait_quiet();
+      expect_delta(UP_TOO_MANY, 60 + 35 + 55, "fifth end into row 1");
+      expect_delta(PRB_WRITTEN, 40 + 5 + 40, "fifth end into row 1");
+      finish_case("fifth end into row 1");
+
+      // the same from row 1 into row 2, with the group open across rows 0 and 1
+      take_snapshot();
+      for (int i = 0; i < 4; i++) push_section(1, 0, 0, 14, 0, 200 - 10 * i, quarters[i], 110 + i);
+      for (int i = 4; i < 14; i++) push_section(1, 0, 0, 14, 0, 30, 12'h001, 110 + i);
+      push_section(1, 0, 0, 14, 0, 50, 12'h002, 124);
+      push_section(1, 0, 0, 14, 5, 15, 12'h004, 125);
+      push_section(1, 0, 0, 14, 80, 10, 12'h008, 126);
+      push_cplane(cutoff_beat(1, 0));
+      wait_build();
+      push_prbs(1, 0, 0, 0, 100);
+      wait_quiet();
+      expect_delta(UP_TOO_MANY, 50 + 10, "fifth end into row 2");
+      expect_delta(PRB_WRITTEN, 30 + 10, "fifth end into row 2");
+      finish_case("fifth end into row 2");
+
+      // last row closes a group ranked behind two known ends and one of its own
+      take_snapshot();
+      push_section(2, 0, 0, 14, 0, 100, 12'h03f, 130);
+      push_section(2, 0, 0, 14, 0, 90, 12'hfc0, 131);
+      for (int i = 2; i < 7; i++) push_section(2, 0, 0, 14, 0, 10, 12'h001, 130 + i);
+      push_section(2, 0, 0, 14, 1, 4, 12'h002, 137);
+      push_section(2, 0, 0, 14, 2, 58, 12'h004, 138);
+      for (int i = 9; i < 15; i++) push_section(2, 0, 0, 14, 2, 1, 12'h008, 130 + i);
+      push_section(2, 0, 0, 14, 2, 48, 12'h010, 145);
+      push_cplane(cutoff_beat(2, 0));
+      wait_build();
+      push_prbs(2, 0, 0, 0, 100);
+      wait_quiet();
+      expect_delta(UP_TOO_MANY, 10, "last row");
+      expect_delta(UP_OVERLAP, 50, "last row");
+      expect_delta(PRB_WRITTEN, 30, "last row");
+      expect_delta(UP_UNCOVERED, 10, "last row");
+      finish_case("last row");
     endtask
 
     // random traffic
