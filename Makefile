@@ -262,3 +262,10 @@ RESET_RTL ?= $(RTL_FILES)
 reset-xcheck:
 	@python3 scripts/reset_xcheck.py --sources $(RESET_RTL) $(wildcard tb/models/*.v) \
 	  --bench tb/scan/reset_xcheck_tb.sv --work $(BUILD_DIR)/reset_xcheck
+
+# Feed points for the drop analysis, from the power grid
+SOURCES_TOML = signoff/$(DESIGN)_power.toml
+power_sources: $(pdn_STAMP)
+	IN_DB=$(BUILD_DIR)/pdn.odb SOURCE_PITCH=40 SOURCE_START=21 SOURCE_LAYER=M8 SOURCES_TOML=$(SOURCES_TOML) \
+	  $(PNR) scripts/power_sources.tcl
+.PHONY: power_sources

@@ -431,10 +431,46 @@ West and east pins are on M4 and M6, south pins on M5 and M7.
 Power
 -----
 
-The grid uses the M1 and M2 rails, M5 and M6 straps over the whole core (M5
-crosses the macros' M4 supply pins), and M7 and M8 straps above. Supply pins
-are on M8. We take the chip's M9 grid to feed the M8 straps where it crosses
-them, every 40 um, and give those points to sign-off as the sources. Static
-drop must stay within 3% on each rail with 3 mW for each 256x64 macro and
-4 mW for each 64x64 macro. Signals use M1 to M7. At most 25% of the cells
-may be SLVT.
+Static drop must stay within 3% (21 mV) on each rail with 3 mW for each
+256x64 macro and 4 mW for each 64x64 macro. Signals use M1 to M7, and the
+grid uses M8 as well. Supply pins are on M8. We take the chip's M9 grid to
+feed the M8 straps where it crosses them, every 40 um, and give those points
+to sign-off as the sources (signoff/cuc_power.toml, written by
+``make power_sources`` from the grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch of each net)
+     - Role
+   * - M1, M2
+     - 0.018 um, every row
+     - rails
+   * - M5
+     - 0.12 um, 5.4 um
+     - rails to M6
+   * - M6
+     - 0.288 um, 5.4 um
+     - across the core and the macros
+   * - M7
+     - 0.544 um, 10.8 um
+     - M6 to M8
+   * - M8
+     - 1.6 um, 10.8 um
+     - supply pins and feed points
+   * - M5 over each SRAM
+     - 0.12 um, 2.16 um
+     - SRAM's M4 pins to M6
+   * - M5 over each register file
+     - 0.12 um, 1.08 um
+     - register file's M4 pins to M6
+
+The macros draw their supply through horizontal M4 pins only. On the first
+routed layout the core's M5 straps (10.8 um apart) crossed a register file
+of the delay line once, and its drop was 90 mV (12.9%). Each macro therefore
+has M5 straps of its own. The four register files of the delay line stand
+close together on the west side and draw 16 mW on about 1 700 um2, so they
+set the worst drop, and their straps are the densest.
+
+At most 25% of the cells may be SLVT.

@@ -1,10 +1,14 @@
-include = "signoff/cuc.limits.toml"
+include = ["signoff/cuc.limits.toml", "signoff/cuc_power.toml"]
 design = "designs/cuc.json"
 
+# the flow's output folder; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/cuc"
+
 [files]
-synth = "build/cuc/synth.v"
-def = "build/cuc/final.def"
-gds = "build/cuc/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -90,41 +94,6 @@ from = ["u_counters.read_detail"]
 to = ["u_regs.detail_captured"]
 reason = "second word of the error capture, taken with the snapshot"
 
-# The chip's M9 grid feeds the M8 straps where it crosses them, every 40 um from x = 10 um.
-# The straps through the keep-out stop at its edges, so the column at x = 170 um misses three of them.
-[power]
-sources.VDD = [
-    ["M8", 10.0, 9.36], ["M8", 50.0, 9.36], ["M8", 90.0, 9.36], ["M8", 130.0, 9.36],
-    ["M8", 170.0, 9.36], ["M8", 210.0, 9.36], ["M8", 250.0, 9.36], ["M8", 10.0, 30.96],
-    ["M8", 50.0, 30.96], ["M8", 90.0, 30.96], ["M8", 130.0, 30.96], ["M8", 170.0, 30.96],
-    ["M8", 210.0, 30.96], ["M8", 250.0, 30.96], ["M8", 10.0, 52.56], ["M8", 50.0, 52.56],
-    ["M8", 90.0, 52.56], ["M8", 130.0, 52.56], ["M8", 170.0, 52.56], ["M8", 210.0, 52.56],
-    ["M8", 250.0, 52.56], ["M8", 10.0, 74.16], ["M8", 50.0, 74.16], ["M8", 90.0, 74.16],
-    ["M8", 130.0, 74.16], ["M8", 170.0, 74.16], ["M8", 210.0, 74.16], ["M8", 250.0, 74.16],
-    ["M8", 10.0, 95.76], ["M8", 50.0, 95.76], ["M8", 90.0, 95.76], ["M8", 130.0, 95.76],
-    ["M8", 210.0, 95.76], ["M8", 250.0, 95.76], ["M8", 10.0, 117.36], ["M8", 50.0, 117.36],
-    ["M8", 90.0, 117.36], ["M8", 130.0, 117.36], ["M8", 210.0, 117.36], ["M8", 250.0, 117.36],
-    ["M8", 10.0, 138.96], ["M8", 50.0, 138.96], ["M8", 90.0, 138.96], ["M8", 130.0, 138.96],
-    ["M8", 210.0, 138.96], ["M8", 250.0, 138.96], ["M8", 10.0, 160.56], ["M8", 50.0, 160.56],
-    ["M8", 90.0, 160.56], ["M8", 130.0, 160.56], ["M8", 170.0, 160.56], ["M8", 210.0, 160.56],
-    ["M8", 250.0, 160.56],
-]
-sources.VSS = [
-    ["M8", 10.0, 6.16], ["M8", 50.0, 6.16], ["M8", 90.0, 6.16], ["M8", 130.0, 6.16],
-    ["M8", 170.0, 6.16], ["M8", 210.0, 6.16], ["M8", 250.0, 6.16], ["M8", 10.0, 27.76],
-    ["M8", 50.0, 27.76], ["M8", 90.0, 27.76], ["M8", 130.0, 27.76], ["M8", 170.0, 27.76],
-    ["M8", 210.0, 27.76], ["M8", 250.0, 27.76], ["M8", 10.0, 49.36], ["M8", 50.0, 49.36],
-    ["M8", 90.0, 49.36], ["M8", 130.0, 49.36], ["M8", 170.0, 49.36], ["M8", 210.0, 49.36],
-    ["M8", 250.0, 49.36], ["M8", 10.0, 70.96], ["M8", 50.0, 70.96], ["M8", 90.0, 70.96],
-    ["M8", 130.0, 70.96], ["M8", 170.0, 70.96], ["M8", 210.0, 70.96], ["M8", 250.0, 70.96],
-    ["M8", 10.0, 92.56], ["M8", 50.0, 92.56], ["M8", 90.0, 92.56], ["M8", 130.0, 92.56],
-    ["M8", 210.0, 92.56], ["M8", 250.0, 92.56], ["M8", 10.0, 114.16], ["M8", 50.0, 114.16],
-    ["M8", 90.0, 114.16], ["M8", 130.0, 114.16], ["M8", 210.0, 114.16], ["M8", 250.0, 114.16],
-    ["M8", 10.0, 135.76], ["M8", 50.0, 135.76], ["M8", 90.0, 135.76], ["M8", 130.0, 135.76],
-    ["M8", 210.0, 135.76], ["M8", 250.0, 135.76], ["M8", 10.0, 157.36], ["M8", 50.0, 157.36],
-    ["M8", 90.0, 157.36], ["M8", 130.0, 157.36], ["M8", 170.0, 157.36], ["M8", 210.0, 157.36],
-    ["M8", 250.0, 157.36],
-]
 
 # AHB inputs that no register needs
 [[allow]]
