@@ -145,12 +145,32 @@ clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
 	   2>/dev/null | grep -v '^mode' || true; \
 	 exit $$failed
 
-# The whole sign-off: every check, both modes, every corner. It takes about 20 minutes and up to
-# 36 GB, so only one may run at a time. signoff_timing runs slack and electrical alone.
-signoff: $(FINAL_GDS)
-	$(SIGNOFF)
+# The whole sign-off on the final layout: every check of the sign-off command, both modes, every
+# corner, then our own checks. It takes up to 36 GB, so only one may run at a time. Every step runs,
+# and the last line counts them. signoff_timing runs slack and electrical alone.
+SIGNOFF_STEPS = checks scan reset floorplan clocks
+signoff: $(FINAL_GDS) views
+	@passed=0; failed=0; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory signoff_$$step; then passed=$$((passed + 1)); result=passed; \
+	   else failed=$$((failed + 1)); result=FAILED; fi; \
+	   echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	 done; \
+	 echo "signoff: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
 signoff_timing: $(FINAL_GDS)
 	$(SIGNOFF) --only slack,electrical
+
+.PHONY: $(addprefix signoff_,$(SIGNOFF_STEPS))
+signoff_checks:
+	$(SIGNOFF)
+signoff_scan:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/final.v
+signoff_reset: reset-xcheck
+signoff_floorplan:
+	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
+signoff_clocks: clock_check
 
 .PHONY: place route checks equiv check image ci versions clean gds views clock_check signoff signoff_timing
 place: detail_place checks
@@ -247,9 +267,11 @@ SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
 CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
-$(SCAN_DIR)/placed.v: $(SCAN_DB) scripts/scan_netlist.tcl
+$(SCAN_DIR)/placed.v: $(SCAN_DB)
+$(SCAN_DIR)/final.v: $(BUILD_DIR)/final.odb
+$(SCAN_DIR)/placed.v $(SCAN_DIR)/final.v: scripts/scan_netlist.tcl
 	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
-	@IN_DB=$(SCAN_DB) NETLIST=$@ $(PNR) scripts/scan_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1 \
+	@IN_DB=$(filter %.odb,$^) NETLIST=$@ $(PNR) scripts/scan_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/scan_netlist.log; exit 1; }
 
 .PHONY: scan-shift reset-xcheck

@@ -62,7 +62,7 @@ def trace(drivers, chain):
             flops.insert(0, plain(name))
             inversions += 1
             net = pins.get("SI")
-        elif cell == "assign" or cell.startswith("BUF"):
+        elif cell == "assign" or cell.startswith(("BUF", "HB")):
             net = pins.get("A")
         elif cell.startswith(("INV", "CKINV")):
             inversions += 1
