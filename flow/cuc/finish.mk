@@ -19,10 +19,7 @@ HOLD_BUFFERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp
 MIN_CLOCK_ROUTING_LAYER = M2
 ROUTING_LAYER_ADJUSTMENT = 0.10
 HORIZONTAL_LAYER_ADJUSTMENT = 0.05
-# The band south of the keep-out stays up to 40 tracks over, one on each edge, along x = 154 to
-# 157 um, where it meets the pin channel of the third south pair. The detailed router takes them.
-# This is an open item, not a margin.
-GLOBAL_ROUTE_MAX_OVERFLOW = 40
+GLOBAL_ROUTE_MAX_OVERFLOW = 0
 ROUTE_THREADS = 8
 
 # fill

@@ -80,9 +80,10 @@ foreach layer [[$block getTech] getLayers] {
 }
 puts [format "keep-out: %.3f %.3f %.3f %.3f" $keepout_left $keepout_bottom $keepout_right $keepout_top]
 
-# Rows through the keep-out are split, or the taps and rails would land inside it. The rows
-# that touch it go too, because their rails on its edge are cut by the blockage.
-set margin [expr {round($row_height * $dbu)}]
+# Rows through the keep-out are split, or the taps and rails would land inside it. The rows stop
+# short of it by a halo: the routing grid's cells along its edges keep only a few tracks, and
+# pins packed against the edge overflowed them.
+set margin [expr {round($::env(KEEPOUT_HALO) * $dbu)}]
 lassign $keepout cut_left cut_bottom cut_right cut_top
 set cut_left [expr {$cut_left - $margin}]
 set cut_bottom [expr {$cut_bottom - $margin}]

@@ -12,13 +12,16 @@ source $::env(BLOCK_DIR)/route.tcl
 
 # The router ends a route that still overflows without an error, so its final report is read.
 set reports $::env(REPORT_DIR)
-tee -variable route_log [list global_route -congestion_iterations 300 -congestion_report_file $reports/congestion.rpt -verbose]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $route_log -> overflow]} {
-    error "no congestion report in the global route's log"
+proc route_whole_design {report} {
+    tee -variable route_log [list global_route -congestion_iterations 300 -congestion_report_file $report -verbose]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $route_log -> overflow]} {
+        error "no congestion report in the global route's log"
+    }
+    if {$overflow > $::env(GLOBAL_ROUTE_MAX_OVERFLOW)} {
+        error "global route overflows by $overflow tracks, see $report"
+    }
 }
-if {$overflow > $::env(GLOBAL_ROUTE_MAX_OVERFLOW)} {
-    error "global route overflows by $overflow tracks, see $reports/congestion.rpt"
-}
+route_whole_design $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/global_route.txt
@@ -35,6 +38,10 @@ repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental
+
+# The incremental route leaves a few tracks over where repair added cells, so the whole design is
+# routed again with the router's full congestion passes.
+route_whole_design $reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $reports/global_route.txt
