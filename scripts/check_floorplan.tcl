@@ -144,18 +144,34 @@ result [expr {$utilization >= $low && $utilization <= $high}] utilization \
     [format "%.2f%% at start (%.0f um2 synthesized), allowed %.1f%% to %.1f%%" [expr {100 * $utilization}] $start_area \
         [expr {100 * $low}] [expr {100 * $high}]]
 
-# placed cells, scan flops, taps and repair buffers included, for the record
+# placed cells, scan flops, taps and repair buffers included, fill left out, for the record
 set cell_area 0.0
 set macros {}
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} {
         lappend macros $inst
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        incr logic_cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
     }
 }
 puts [format "NOTE placed utilization: %.1f%%" [expr {100 * $cell_area / ($core_area - $keepout_area)}]]
+
+# SLVT share of the standard cells, taps and fill left out
+set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+result [expr {$logic_cells > 0 && $slvt_share <= $::env(SLVT_SHARE_LIMIT)}] slvt_share \
+    [format "%.1f%% (%d of %d cells), at most %.0f%%" [expr {100 * $slvt_share}] $slvt_cells $logic_cells \
+        [expr {100 * $::env(SLVT_SHARE_LIMIT)}]]
 
 # outline
 set die_width [microns [$die dx]]
