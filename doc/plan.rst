@@ -397,7 +397,10 @@ placed utilization is higher (see runs/).
 
 The keep-out belongs to the chip's process and temperature monitor. It gets
 a hard placement blockage and a routing blockage on every layer of the block,
-and the power grid stops at its edge.
+and the power grid stops at its edge. The rows stop 1.08 um (four rows, 20
+sites) short of it. The global router's cells along its edges keep only a
+few tracks (four along the south edge), and cells placed right against the
+edge overflowed them.
 
 ::
 
