@@ -79,3 +79,23 @@ routing.
      - 0
      - 28 499
      - `first route <route-first.rst>`_
+   * - run6
+     - 76948fb
+     - GDS, sign-off (slack, electrical, ir)
+     - +54.6
+     - 0
+     - +3.6 (FF, sign-off)
+     - 5
+     - 0
+     - 28 938
+     - `outline at freeze <outline-freeze.rst>`_
+   * - run7
+     - 162d038
+     - GDS, ``make signoff``
+     - +38.1
+     - 0
+     - +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - 28 952
+     - `outline at freeze <outline-freeze.rst>`_
