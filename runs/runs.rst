@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Slack is at SS with 5% OCV and
 the uncertainties, ideal clocks until the clock tree is built. Area is the
 placed standard-cell and macro area. Overflow and DRC count stay empty until
-routing.
+routing. The sign-off command writes the recorded figures to
+runs/signoff.csv when it runs with ``--record``; the file is not edited by
+hand.
 
 .. list-table::
    :header-rows: 1
