@@ -176,7 +176,12 @@ Our own checks in the same target:
    signoff: 4 passed, 1 failed
 
 The figures were then recorded with a second run of the sign-off command
-(``--record``), whose verdict is in the README.
+on the same layout (``--record``):
+
+::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cuc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Not checked
 -----------
