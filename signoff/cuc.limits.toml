@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; the ceiling allows for synthesis settings
+# planned 50,000 cells, 75,500 synthesized at 24 sections a stream; the ceiling allows for synthesis settings
 cells = 100000
 
 [limits]
@@ -73,3 +73,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_prb_rate_mps"
 min = 890
+
+# outline fixed at RTL freeze: 284.31 x 189.54 um, 52% utilization at start
+[[goal]]
+figure = "die_area_um2"
+min = 53850
+max = 53930
