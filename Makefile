@@ -71,14 +71,15 @@ $(eval $(call layout_stage,taps,scan_swap,))
 $(eval $(call layout_stage,pdn,taps,$(BLOCK_DIR)/pdn.tcl))
 $(eval $(call layout_stage,pins,pdn,))
 $(eval $(call layout_stage,global_place,pins,))
-$(eval $(call layout_stage,scan_stitch,global_place,))
+$(eval $(call layout_stage,scan_stitch,global_place,$(FLOW_LIB)/scan_common.tcl))
 $(eval $(call layout_stage,repair,scan_stitch,))
 $(eval $(call layout_stage,detail_place,repair,))
 
 # From the clock tree on, a stage keys on its own settings in finish.mk, so that a change reruns
 # the flow from the stage that reads it.
-$(eval $(call layout_stage,cts,detail_place,$(BLOCK_DIR)/clock.tcl,$(CTS_SETTINGS)))
-$(eval $(call layout_stage,cts_repair,cts,$(BLOCK_DIR)/clock.tcl,$(CTS_REPAIR_SETTINGS)))
+$(eval $(call layout_stage,cts,detail_place,$(BLOCK_DIR)/clock.tcl $(FLOW_LIB)/clock_tree.tcl,$(CTS_SETTINGS)))
+$(eval $(call layout_stage,scan_order,cts,$(FLOW_LIB)/scan_common.tcl))
+$(eval $(call layout_stage,cts_repair,scan_order,$(BLOCK_DIR)/clock.tcl,$(CTS_REPAIR_SETTINGS)))
 $(eval $(call layout_stage,global_route,cts_repair,$(BLOCK_DIR)/route.tcl,$(GLOBAL_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,detail_route,global_route,,$(DETAIL_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,final,detail_route,,$(FINAL_SETTINGS)))
@@ -166,7 +167,7 @@ signoff_timing: $(FINAL_GDS)
 signoff_checks:
 	$(SIGNOFF)
 signoff_scan:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/final.v SCAN_CHAINS=$(REPORT_DIR)/scan_chains_ordered.txt
 signoff_reset: reset-xcheck
 signoff_floorplan:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
@@ -262,6 +263,8 @@ clean:
 SCAN_DB ?= $(BUILD_DIR)/detail_place.odb
 SCAN_DIR = $(BUILD_DIR)/scan_shift
 SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
+# The chains are stitched again by clock leaf after the tree, so the final netlist has its own order.
+SCAN_CHAINS ?= $(REPORT_DIR)/scan_chains.txt
 
 # The kit's dff.v repeats flops that its sequential models already hold.
 CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
@@ -276,7 +279,7 @@ $(SCAN_DIR)/placed.v $(SCAN_DIR)/final.v: scripts/scan_netlist.tcl
 
 .PHONY: scan-shift reset-xcheck
 scan-shift: $(SCAN_NETLIST)
-	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(REPORT_DIR)/scan_chains.txt \
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench tb/scan/scan_shift_tb.sv --work $(SCAN_DIR)
 
 # Four-state reset run of the RTL with every input idle. RESET_RTL can swap in other sources.
