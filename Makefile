@@ -291,3 +291,37 @@ power_sources: $(pdn_STAMP)
 	IN_DB=$(BUILD_DIR)/pdn.odb SOURCE_PITCH=40 SOURCE_START=21 SOURCE_LAYER=M8 SOURCES_TOML=$(SOURCES_TOML) \
 	  $(PNR) scripts/power_sources.tcl
 .PHONY: power_sources
+
+# Revision B, the late change: the patches in eco/ applied to a copy of rtl/, model/ and tb/ under
+# build/cuc_eco/src, so that the frozen sources and their database stay as they are. The copy is
+# made again on every call.
+ECO_DIR = build/$(DESIGN)_eco
+ECO_TREES = rtl model tb
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco_sources eco_edit eco_patches
+eco_sources:
+	@rm -rf $(ECO_DIR)/src
+	@mkdir -p $(ECO_DIR)/src
+	@cp -r $(ECO_TREES) $(ECO_DIR)/src/
+	@for patch in $(ECO_PATCHES); do \
+	   patch -s -p1 --batch --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || { echo "eco_sources: $$patch does not apply"; exit 1; }; \
+	 done
+	@echo "eco_sources: $(ECO_DIR)/src, $(words $(ECO_PATCHES)) patches"
+
+# An editable copy of revision B, and the patches written back from it, one for each tree
+eco_edit: eco_sources
+	@test ! -e $(ECO_DIR)/edit || { echo "eco_edit: $(ECO_DIR)/edit exists, make eco_patches or remove it"; exit 1; }
+	@cp -r $(ECO_DIR)/src $(ECO_DIR)/edit
+	@echo "eco_edit: edit $(ECO_DIR)/edit, then make eco_patches"
+
+eco_patches:
+	@test -d $(ECO_DIR)/edit || { echo "eco_patches: no $(ECO_DIR)/edit, make eco_edit first"; exit 1; }
+	@rm -rf $(ECO_DIR)/base
+	@mkdir -p $(ECO_DIR)/base eco
+	@cp -r $(ECO_TREES) $(ECO_DIR)/base/
+	@for tree in $(ECO_TREES); do \
+	   (cd $(ECO_DIR) && diff -ruN base/$$tree edit/$$tree || test $$? -eq 1) \
+	     | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' > eco/$$tree.patch; \
+	   if [ -s eco/$$tree.patch ]; then echo "eco_patches: eco/$$tree.patch"; else rm eco/$$tree.patch; fi; \
+	 done

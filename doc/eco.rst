@@ -1,0 +1,229 @@
+Machakos-CUC late change (revision B)
+=====================================
+
+Revision A drops a PRB when two active intervals of its stream and symbol
+claim the same RE, and counts it as ``UP_OVERLAP``. Revision B adds one
+enable bit, ``BEAM_OVERRIDE``. With the bit set, such an RE takes the beam of
+the interval whose section was received later, and the PRB is not dropped
+for that reason. With the bit clear, revision B behaves as revision A at
+every output in every cycle. This page gives what revision B changes at the
+ports and registers. Everything else in the interface specification
+(Machakos-CUC ports and registers) holds for both revisions, and that page
+describes revision A.
+
+Revision B is made from the frozen RTL by the patches in eco/, and the
+routed layout gets the same logic by an ECO. It adds exactly three flops:
+the enable bit in the fabric register block and the two stages of its
+synchronizer into the core clock. There is no new counter, and no other
+register is added, renamed or removed.
+
+Resolving a doubly claimed RE
+-----------------------------
+
+Every interval carries the arrival order of its section, the number that
+the section got within its stream and slot when the C-plane delivered it.
+With ``BEAM_OVERRIDE`` set, each RE of a PRB goes to the interval of A with
+the highest arrival order among those whose reMask holds the RE, and
+``sm_re_beam`` names that interval. The intervals of A keep their numbers
+0 to 3 by start PRB, and ``sm_beam`` still carries the beam ID of every
+interval of A, including one that ends up with no RE at all.
+
+Two intervals of A never have the same arrival order. The active intervals
+of a PRB all come from the one tree of its stream and slot, and every
+section stored for a stream and slot gets its own number. A section that the
+DU sends again with another beam is therefore a new, later section, and
+takes every RE that the two share.
+
+With the bit set, a PRB gets the first outcome that applies, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Outcome
+     - Condition
+   * - 1 to 5
+     - ``UP_FORMAT``, ``UP_LATE``, ``UP_SLOT``, ``UP_NO_INTERVAL``, ``UP_TOO_MANY``
+     - as in revision A
+   * - 6
+     - ``UP_UNCOVERED``
+     - an RE is in no reMask of A
+   * - 7
+     - ``UP_DUPLICATE``
+     - the PRB was already written for this stream, slot and symbol
+   * - 8
+     - written
+     - the PRB goes out on the east port, each RE with the beam above
+
+An overlap is therefore never a reason of its own with the bit set. A PRB
+with an RE claimed twice and another RE claimed by nobody is an uncovered
+drop, and a PRB in more than four intervals is dropped as ``UP_TOO_MANY``
+whatever its reMasks are.
+
+Examples
+~~~~~~~
+
+The intervals are listed by start PRB, so their position is the number that
+``sm_re_beam`` uses. Each is given as arrival order and reMask. In
+``sm_re_beam`` the field of RE r is bits 2r+1:2r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Intervals of A (order, reMask)
+     - REs claimed twice or more
+     - Outcome, bit set
+     - ``sm_re_beam``
+   * - (0, 0xFFF), (1, 0x00F)
+     - 0 to 3
+     - written, REs 0 to 3 take interval 1
+     - 0x000055
+   * - (1, 0xFFF), (0, 0x00F)
+     - 0 to 3
+     - written, every RE takes interval 0
+     - 0x000000
+   * - (2, 0x0FF), (0, 0xFF0), (1, 0xF00)
+     - 4 to 11
+     - written, REs 4 to 7 take interval 0, REs 8 to 11 interval 2
+     - 0xAA0000
+   * - (0, 0xFFF), (1, 0xFFF), (2, 0xFFF), (3, 0xFFF)
+     - all
+     - written, every RE takes interval 3
+     - 0xFFFFFF
+   * - (3, 0xFFF), (1, 0xFFF), (0, 0xFFF), (2, 0xFFF)
+     - all
+     - written, every RE takes interval 0
+     - 0x000000
+   * - (0, 0x0FF), (1, 0x0F0)
+     - 4 to 7
+     - ``UP_UNCOVERED`` (REs 8 to 11 in no reMask)
+     - none
+   * - five intervals of any reMasks
+     - any
+     - ``UP_TOO_MANY``
+     - none
+
+With the bit clear, every row but the last gives ``UP_OVERLAP``, as in
+revision A.
+
+Counters and error capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``UP_OVERLAP`` counts only while the bit is clear. A PRB whose overlap was
+resolved is counted by the outcome that it then gets: ``PRB_WRITTEN``,
+``UP_DUPLICATE`` or ``UP_UNCOVERED``. Nothing counts resolved overlaps as
+such. The error capture changes only when a PRB is dropped, so a resolved
+overlap that is written leaves ``ERR0`` and ``ERR1`` as they were. An
+uncovered drop with an RE claimed twice gives every interval of A in
+``ERR1``, as every uncovered drop does, and a duplicate gives none.
+
+Writing a PRB that revision A would have dropped also changes what follows
+it. The PRB is marked as received, so a second copy of it is a duplicate,
+it can replace the symbol of the same parity that the stream held, and the
+close of its symbol counts one PRB less as ``UP_MISSING``.
+
+Register
+--------
+
+The enable is bit 16 of ``IRQ_ENABLE`` (0x00C). The register map has no
+control register, and a new address would answer an access that revision A
+refuses with ERROR, so the bit takes a spare bit of a register that is
+already read and written as a whole word. Bits 15:2 keep their meaning, and
+software that changes the interrupt enables must write bit 16 back with
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq`` (k from 2 to 15), bit 16 ``BEAM_OVERRIDE``
+
+The bit is reset by ``fab_rst_n`` to 0, which is the behaviour of revision
+A, and reads back as written. A write with bit 16 clear leaves revision B
+exactly as revision A.
+
+Clock crossing and timing of a change
+-------------------------------------
+
+The bit lives in the fabric domain (``u_regs.beam_override``) and reaches the
+core through a two-flop synchronizer of its own (``u_override_sync``, reset
+by the core reset). The cover check uses the synchronized level directly,
+with no further flop, and samples it in every cycle. Each PRB is checked
+wholly with one value of the bit, the value in the cycle of its cover check.
+
+The cover check of a PRB comes at least three ``core_clk`` cycles after its
+beat is accepted, and usually 11 or more, since it first passes the delay
+line. The synchronizer takes two or three ``core_clk`` edges. This gives the
+following rules.
+
+* Every PRB accepted on ``up_tdata`` after the ``fab_clk`` edge that ends
+  the write's data phase is checked with the new value.
+* A PRB accepted before that edge and still in the block may be checked
+  with either value. The PRBs in flight are checked in the order in which
+  they were accepted, so the change falls between two of them: the earlier
+  ones get the old rule, the later ones the new one. A section in flight can
+  therefore be checked partly under each rule.
+* A fabric reset clears the bit at the third ``fab_clk`` edge after
+  ``fab_rst_n`` falls, and the same rules hold from that edge.
+* A core reset alone keeps the bit. The synchronizer is cleared while the
+  core is in reset and takes the bit again two cycles after the reset ends,
+  long before the ports accept traffic after the resend of the settings.
+
+Software that needs one rule for a whole slot changes the bit while no
+U-plane traffic for that slot is in the block.
+
+Testbench
+---------
+
+The testbench of revision B is patched from revision A's. The plusarg
+``+beam_override=1`` sets the bit after the start-up resets, before any
+traffic, and every run of revision A's testbench accepts it. Writes of the
+testbench to ``IRQ_ENABLE`` then keep bit 16, and a fabric reset clears it
+as in the block, after which the testbench sets it again. The reference
+model applies the rule above. Where the bit changes while PRBs are in
+flight, the testbench follows every point at which the change may fall
+among the PRBs whose outcome depends on it, drops each one that the east
+port, the counters or the error capture contradict, and fails when none is
+left.
+
+With ``+kept_log`` the model prints a line for every PRB that the bit
+changes, checked with the bit set, for comparisons of the two revisions.
+The line gives ``KEPT``, stream, slot, symbol, grid PRB, the outcome with
+the bit set (``written``, ``UP_DUPLICATE`` or ``UP_UNCOVERED``, where
+revision A gives ``UP_OVERLAP``) and the beam ID of each RE 0 to 11, or -
+for an RE in no reMask. A PRB checked while the change is in flight is
+printed as ``KEPT?`` with the outcome it has if the new value applies.
+
+Revision B's testbench runs are in designs/cuc_eco.json. The testbench is
+limited to twelve runs, so two runs of revision A, ``nostall`` and
+``reset_sweep``, are not repeated for revision B. Neither touches the
+changed logic with the bit set, and both are part of the cycle comparison of
+the two revisions with the bit clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds for revision B
+   * - ``workload +beam_override=1``
+     - the sustained workload with the bit set, its rate measured
+   * - ``review``, ``credits``, ``ranks``
+     - revision A's runs, bit clear
+   * - ``drops +beam_override=1``
+     - the register read-back with bit 16, the overlap case written
+   * - ``reset_core``, ``reset_fabric``, ``reset_both``, each ``+beam_override=1``
+     - the bit across each reset alone and both, in traffic
+   * - ``random +seed=2 +beam_override=1``, ``filter +seed=3 +beam_override=1``
+     - random and dense trees with overlaps, bit set
+   * - ``override``
+     - overlaps of two, three and four intervals in both arrival orders, with an uncovered RE, with more than four intervals, a duplicate, a repeated section, then the bit cleared again
+   * - ``override_switch``
+     - the bit set and cleared in traffic with overlaps in flight, and across the core reset, the fabric reset and both
