@@ -90,7 +90,7 @@ The intervals are listed by start PRB, so their position is the number that
      - all
      - written, every RE takes interval 3
      - 0xFFFFFF
-   * - (3, 0xFFF), (1, 0xFFF), (0, 0xFFF), (2, 0xFFF)
+   * - (3, 0xFFF), (2, 0xFFF), (1, 0xFFF), (0, 0xFFF)
      - all
      - written, every RE takes interval 0
      - 0x000000
@@ -199,8 +199,9 @@ changes, checked with the bit set, for comparisons of the two revisions.
 The line gives ``KEPT``, stream, slot, symbol, grid PRB, the outcome with
 the bit set (``written``, ``UP_DUPLICATE`` or ``UP_UNCOVERED``, where
 revision A gives ``UP_OVERLAP``) and the beam ID of each RE 0 to 11, or -
-for an RE in no reMask. A PRB checked while the change is in flight is
-printed as ``KEPT?`` with the outcome it has if the new value applies.
+for an RE in no reMask. A PRB that the bit decides and that is accepted
+while a change of the bit is in flight is printed as ``KEPT?``, with its
+outcome and beams with the bit set, since either value may apply to it.
 
 Revision B's testbench runs are in designs/cuc_eco.json. The testbench is
 limited to twelve runs, so two runs of revision A, ``nostall`` and
