@@ -228,3 +228,56 @@ the two revisions with the bit clear.
      - overlaps of two, three and four intervals in both arrival orders, with an uncovered RE, with more than four intervals, a duplicate, a repeated section, then the bit cleared again
    * - ``override_switch``
      - the bit set and cleared in traffic with overlaps in flight, and across the core reset, the fabric reset and both
+
+Results
+~~~~~~~
+
+``make eco_sources`` followed by ``signoff run signoff/cuc_eco.toml --only
+design,bench,mutants,coverage``, on the sources of the commit that adds
+this section, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Revision B
+   * - bench
+     - every run passes
+     - 12 of 12, 27.1 s of simulation
+   * - workload rate, bit set
+     - at least 890 M PRB/s
+     - 939.4 M PRB/s (164 978 cycles)
+   * - mutants, all
+     - 26 of 30
+     - 28 of 30 (93.3%)
+   * - mutants, control
+     - 14 of 20
+     - 20 of 20
+   * - coverage
+     - 90% of lines and branches
+     - 98.4% of lines, 97.1% of branches
+
+The two survivors are mutants 16 and 24 of revision A, the read enable of
+the first delay-line register file and a term of lane 7's final rank, for
+the reasons that the README gives. No mutant of this draw falls in the
+changed logic, so the testbench was also run by hand on four altered copies
+of the RTL, outside the repository. It failed on each: revision A's RTL
+(``override``, ``override_switch``, ``random`` and ``drops`` with the bit
+set), a copy in which the earlier arrival order wins (``override``,
+``random``), one that still drops an overlap with the bit set
+(``override``, ``filter``) and one whose synchronized bit stays set once
+set (``override``, ``override_switch``).
+
+Revision A's runs ``nostall`` and ``reset_sweep`` pass with
+``+beam_override=1`` when run by hand. ``random +seed=2 +beam_override=1
++kept_log`` prints 1092 ``KEPT`` lines, all written PRBs, which is the
+difference between its 32 115 written PRBs and the 31 023 of the same run
+with the bit clear. In ``override_switch`` the six changes in traffic met
+26, 30, 0, 21, 5 and 70 PRBs in flight that either value could decide, and
+every one was settled by the east port, the counters or the error capture.
+
+Not run for revision B: synthesis and the size of the added logic,
+simulation of the netlists, equivalence, the clock-domain crossing check of
+the new synchronizer and the timing of the cover check. These need the ECO
+on the routed layout.

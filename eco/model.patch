@@ -77,7 +77,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
      endfunction
  
      function void reset_core();
-@@ -384,6 +446,28 @@
+@@ -384,6 +446,31 @@
        if (symbol == 13 && tree_valid[s][slot & 1] && tree_slot[s][slot & 1] == slot) tree_valid[s][slot & 1] = 0;
      endfunction
  
@@ -93,9 +93,12 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
 +    // one line for a PRB whose outcome the bit changes, with its outcome and beams with the bit set
 +    function void report_kept(int kind, int s, int slot, int symbol, int prb, ref cuc_section_t active [$]);
 +      string line;
++      string outcome = counter_name(kind);
 +      if (!kept_log || !(beam_override || kept_uncertain)) return;
-+      line = $sformatf("%s %0d %0d %0d %0d %s", kept_uncertain ? "KEPT?" : "KEPT", s, slot, symbol, prb,
-+                       kind == RESULT_WRITTEN ? "written" : counter_name(kind));
++      if (kind == RESULT_WRITTEN) outcome = "written";
++      line = "KEPT";
++      if (kept_uncertain) line = "KEPT?";
++      line = {line, $sformatf(" %0d %0d %0d %0d %s", s, slot, symbol, prb, outcome)};
 +      for (int r = 0; r < 12; r++) begin
 +        int owner = re_owner(r, active);
 +        line = {line, owner < 0 ? " -" : $sformatf(" %0d", active[owner].beam)};
@@ -106,7 +109,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
      // U-plane, one accepted beat
      function cuc_result_t uplane_beat(logic [31:0] user, logic [255:0] data, bit last);
        cuc_result_t result;
-@@ -398,6 +482,7 @@
+@@ -398,6 +485,7 @@
        result.beam = 0;
        result.re_beam = 0;
        result.first_of_section = 0;
@@ -114,7 +117,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
  
        if (!in_packet) begin
          packet_stream = int'(user[4:0]);
-@@ -453,12 +538,17 @@
+@@ -453,12 +541,17 @@
          parity = packet_symbol & 1;
          if (active.size() == 0) result.kind = UP_NO_INTERVAL;
          else if (active.size() > 4) result.kind = UP_TOO_MANY;
@@ -138,7 +141,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
        end
  
        if (result.kind != RESULT_WRITTEN) begin
-@@ -479,12 +569,8 @@
+@@ -479,12 +572,8 @@
  
        result.bank = 5'(packet_stream);
        result.row = 15'((((packet_slot % (2 << mu[packet_stream])) * 14) + packet_symbol) * GRID_PRBS + prb);
