@@ -5,3 +5,8 @@ SIM_NETLIST = $(SIM) --threads $(THREADS) --seed 1 -nospecify --top
 SIM_RTL = $(SIM) --threads $(THREADS) --seed 1 --top
 
 export SIM_NETLIST SIM_RTL
+
+# Bench runs of the cycle comparison go four side by side, so each one simulates on a single thread.
+SIM_BENCH = $(SIM) --threads 1 --build-threads 1 --seed 1 --top
+
+export SIM_BENCH
