@@ -49,6 +49,7 @@
     "files": [
       "model/cuc_model.sv",
       "tb/cuc_symbol_memory.sv",
+      "tb/cuc_trace.sv",
       "tb/cuc_tb.sv"
     ],
     "inc": [],

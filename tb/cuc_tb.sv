@@ -2377,6 +2377,10 @@ module cuc_tb;
     forever #(1.25) bus.fab_clk = ~bus.fab_clk;
   end
 
+  // output trace, printed only with +trace
+  wire [7:0] scan_out;
+  cuc_trace trace (.bus(bus), .scan_out(scan_out));
+
   cuc_top dut (
       .core_clk     (bus.core_clk),
       .core_rst_n   (bus.core_rst_n),
@@ -2412,7 +2416,7 @@ module cuc_tb;
       .test_mode    (1'b0),
       .scan_en      (1'b0),
       .scan_in      (8'd0),
-      .scan_out     ()
+      .scan_out     (scan_out)
   );
 
   cuc_symbol_memory memory (.bus(bus));
