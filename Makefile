@@ -291,3 +291,16 @@ power_sources: $(pdn_STAMP)
 	IN_DB=$(BUILD_DIR)/pdn.odb SOURCE_PITCH=40 SOURCE_START=21 SOURCE_LAYER=M8 SOURCES_TOML=$(SOURCES_TOML) \
 	  $(PNR) scripts/power_sources.tcl
 .PHONY: power_sources
+
+# Cycle comparison of the frozen RTL with the revised one over every bench run, four runs side by side.
+# compare_fault runs it against a copy with one output bit inverted once, and must fail.
+COMPARE_SIMULATOR ?= sim
+COMPARE_REVISED ?= .
+COMPARE_DIR = build/compare_$(COMPARE_SIMULATOR)
+COMPARE = python3 scripts/compare_revisions.py --jobs $(THREADS) --simulator $(COMPARE_SIMULATOR) \
+  --reference . --revised $(COMPARE_REVISED)
+.PHONY: compare compare_fault
+compare:
+	$(COMPARE) --work $(COMPARE_DIR)
+compare_fault:
+	$(COMPARE) --work $(COMPARE_DIR)_fault --fault
