@@ -2377,9 +2377,42 @@ module cuc_tb;
     forever #(1.25) bus.fab_clk = ~bus.fab_clk;
   end
 
-  // output trace, printed only with +trace
+  // port trace, printed only with +trace
   wire [7:0] scan_out;
-  cuc_trace trace (.bus(bus), .scan_out(scan_out));
+
+  cuc_trace trace (
+      .core_clk     (bus.core_clk),
+      .fab_clk      (bus.fab_clk),
+      .core_rst_n   (bus.core_rst_n),
+      .fab_rst_n    (bus.fab_rst_n),
+      .cp_tvalid    (bus.cp_tvalid),
+      .cp_tdata     (bus.cp_tdata),
+      .up_tvalid    (bus.up_tvalid),
+      .up_tdata     (bus.up_tdata),
+      .up_tuser     (bus.up_tuser),
+      .up_tlast     (bus.up_tlast),
+      .sm_credit    (bus.sm_credit),
+      .ahb_hsel     (bus.ahb_hsel),
+      .ahb_haddr    (bus.ahb_haddr),
+      .ahb_htrans   (bus.ahb_htrans),
+      .ahb_hwrite   (bus.ahb_hwrite),
+      .ahb_hsize    (bus.ahb_hsize),
+      .ahb_hwdata   (bus.ahb_hwdata),
+      .cp_tready    (bus.cp_tready),
+      .up_tready    (bus.up_tready),
+      .sm_valid     (bus.sm_valid),
+      .sm_data      (bus.sm_data),
+      .sm_bank      (bus.sm_bank),
+      .sm_row       (bus.sm_row),
+      .sm_beam      (bus.sm_beam),
+      .sm_re_beam   (bus.sm_re_beam),
+      .sm_init      (bus.sm_init),
+      .ahb_hreadyout(bus.ahb_hreadyout),
+      .ahb_hresp    (bus.ahb_hresp),
+      .ahb_hrdata   (bus.ahb_hrdata),
+      .ahb_irq      (bus.ahb_irq),
+      .scan_out     (scan_out)
+  );
 
   cuc_top dut (
       .core_clk     (bus.core_clk),
