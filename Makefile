@@ -326,15 +326,17 @@ eco_patches:
 	   if [ -s eco/$$tree.patch ]; then echo "eco_patches: eco/$$tree.patch"; else rm eco/$$tree.patch; fi; \
 	 done
 
-# Cycle comparison of the frozen RTL with the revised one over every bench run, four runs side by side.
-# compare_fault runs it against a copy with one output bit inverted once, and must fail.
+# Cycle comparison of revision A, the frozen RTL, with revision B over every bench run, four runs side
+# by side: first with the beam override bit clear, then with it set, where each difference must come
+# from a PRB that B's model lists as kept. compare_fault runs the same against a copy of B with one
+# output bit inverted once, and must fail. COMPARE_REVISED=. compares A with itself.
 COMPARE_SIMULATOR ?= sim
-COMPARE_REVISED ?= .
+COMPARE_REVISED ?= $(ECO_DIR)/src
 COMPARE_DIR = build/compare_$(COMPARE_SIMULATOR)
 COMPARE = python3 scripts/compare_revisions.py --jobs $(THREADS) --simulator $(COMPARE_SIMULATOR) \
-  --reference . --revised $(COMPARE_REVISED)
+  --reference . --revised $(COMPARE_REVISED) --override
 .PHONY: compare compare_fault
-compare:
+compare: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)
-compare_fault:
+compare_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_fault --fault

@@ -17,7 +17,31 @@ from pathlib import Path
 CORE_FIELDS = ["cp_tready", "up_tready", "sm_valid", "sm_init", "sm_bank", "sm_row", "sm_beam", "sm_re_beam",
                "scan_out", "sm_data"]
 FABRIC_FIELDS = ["ahb_hreadyout", "ahb_hresp", "ahb_irq", "ahb_hrdata"]
+EAST_DATA = {"sm_data", "sm_bank", "sm_row", "sm_beam", "sm_re_beam"}
+REPLAY_TOP = "cuc_replay_tb"
+REPLAY_FILES = ["tb/cuc_trace.sv", "tb/cuc_replay_tb.sv"]
 RUN_SECONDS = 600
+
+# Registers and counters that the beam override bit may change
+ADDRESS_IRQ_STATUS = 0x008
+ADDRESS_IRQ_ENABLE = 0x00C
+ADDRESS_ERR0 = 0x010
+ADDRESS_ERR1 = 0x014
+ADDRESS_COUNT = 0x040
+PRB_WRITTEN = 0
+UP_DUPLICATE = 9
+UP_UNCOVERED = 11
+UP_OVERLAP = 12
+UP_MISSING = 14
+OUTCOME_REASON = {"written": None, "UP_DUPLICATE": UP_DUPLICATE, "UP_UNCOVERED": UP_UNCOVERED}
+OVERRIDE_BIT = 1 << 16
+GRID_PRBS = 273
+
+# A kept PRB reaches its counter within this many core cycles of its beat,
+# unless it waits behind PRBs without credit, and a read takes at most 12
+# fabric cycles.
+SETTLE_CYCLES = 2000
+READ_CYCLES = 40
 
 
 @dataclass
@@ -25,8 +49,20 @@ class Revision:
     name: str
     root: Path
     sources: list
-    plusargs: list = field(default_factory=list)
-    binary: Path = None
+    binaries: dict = field(default_factory=dict)
+
+
+@dataclass
+class Kept:
+    certain: bool
+    stream: int
+    slot: int
+    symbol: int
+    prb: int
+    outcome: str
+    beams: list
+    edge: int
+    shown: str = ""
 
 
 @dataclass
@@ -34,8 +70,11 @@ class Trace:
     core: list = field(default_factory=list)
     fabric: list = field(default_factory=list)
     address: list = field(default_factory=list)
+    inputs: list = field(default_factory=list)
+    kept: list = field(default_factory=list)
     core_edges: int = 0
     fabric_edges: int = 0
+    end_ps: int = 0
     complete: bool = False
     passed: bool = False
     failures: list = field(default_factory=list)
@@ -49,6 +88,7 @@ class Segment:
     fields: list
     first: dict
     second: dict
+    reason: str = ""
 
 
 def run_name(plusargs):
@@ -62,19 +102,23 @@ def file_name(name):
 # Sources of a revision
 
 def revision_sources(root, design, project):
-    sources = []
-    for name in design["files"]:
-        sources.append(root / name)
+    sources = [root / name for name in design["files"]]
     models = root / "tb" / "models"
     if not models.is_dir():
         models = project / "tb" / "models"
     sources += sorted(models.glob("*.v"))
-    for name in design["bench"]["files"]:
-        sources.append(root / name)
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         raise SystemExit(f"compare: missing sources: {' '.join(missing)}")
     return sources
+
+
+def bench_sources(revision, files):
+    paths = [revision.root / name for name in files]
+    missing = [str(path) for path in paths if not path.is_file()]
+    if missing:
+        raise SystemExit(f"compare: missing bench files: {' '.join(missing)}")
+    return revision.sources + paths
 
 
 # The fault copy inverts sm_data bit 0 in the first idle cycle after the first
@@ -100,7 +144,7 @@ FAULT_LOGIC = """
 """
 
 
-def make_fault_copy(source_root, design, work):
+def make_fault_copy(source_root, work):
     copy = work / "fault_source"
     if copy.exists():
         shutil.rmtree(copy)
@@ -119,35 +163,56 @@ def make_fault_copy(source_root, design, work):
 
 # Simulation
 
-def simulator_command(revision, top, plusargs, simulator):
-    if simulator == "verilator":
-        return [str(revision.binary)] + plusargs
-    return shlex.split(os.environ["SIM_BENCH"]) + [top] + [str(path) for path in revision.sources] + plusargs
+@dataclass
+class Job:
+    revision: Revision
+    top: str
+    sources: list
+    plusargs: list
+    log: Path
+    code: object = None
+    seconds: float = 0.0
 
 
-def build_verilator(revision, top, work, jobs):
-    folder = work / revision.name / "obj"
+def build_verilator(revision, top, sources, work, jobs):
+    folder = work / revision.name / f"obj_{top}"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--build-jobs",
-               str(jobs), "--top-module", top, "-Mdir", str(folder)] + [str(path) for path in revision.sources]
-    log = work / revision.name / "build.log"
+               str(jobs), "--top-module", top, "-Mdir", str(folder)] + [str(path) for path in sources]
+    log = work / revision.name / f"build_{top}.log"
     with open(log, "w") as output:
         code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
     if code != 0:
-        raise SystemExit(f"compare: Verilator build of {revision.name} failed, see {log}")
-    revision.binary = folder / f"V{top}"
+        raise SystemExit(f"compare: Verilator build of {revision.name} {top} failed, see {log}")
+    revision.binaries[top] = folder / f"V{top}"
 
 
-def simulate(job):
-    revision, top, plusargs, log, simulator = job
-    command = simulator_command(revision, top, plusargs, simulator)
+def simulate(job, simulator):
+    if simulator == "verilator":
+        command = [str(job.revision.binaries[job.top])] + job.plusargs
+    else:
+        command = shlex.split(os.environ["SIM_BENCH"]) + [job.top] + [str(path) for path in job.sources] + job.plusargs
     start = time.time()
-    with open(log, "w") as output:
+    with open(job.log, "w") as output:
         try:
-            code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=RUN_SECONDS).returncode
+            job.code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                      timeout=RUN_SECONDS).returncode
         except subprocess.TimeoutExpired:
-            code = "timeout"
-    return code, time.time() - start
+            job.code = "timeout"
+    job.seconds = time.time() - start
+
+
+def run_jobs(jobs, simulator, workers, work):
+    if simulator == "verilator":
+        builds = {}
+        for job in jobs:
+            if job.top not in job.revision.binaries:
+                builds[(job.revision.name, job.top)] = job
+        with ThreadPoolExecutor(max_workers=max(1, min(len(builds), workers))) as pool:
+            list(pool.map(lambda job: build_verilator(job.revision, job.top, job.sources, work,
+                                                      max(1, workers // max(1, len(builds)))), builds.values()))
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        list(pool.map(lambda job: simulate(job, simulator), jobs))
 
 
 # Traces
@@ -155,6 +220,7 @@ def simulate(job):
 def read_trace(log):
     trace = Trace()
     seen_header = False
+    core_edge = 0
     for line in Path(log).read_text(errors="replace").splitlines():
         if line.startswith("TRACE "):
             words = line.split()
@@ -162,15 +228,24 @@ def read_trace(log):
             if kind == "V":
                 seen_header = True
             elif kind == "C":
-                trace.core.append((int(words[2]), tuple(words[3]) + tuple(words[4:])))
+                core_edge = int(words[2])
+                trace.core.append((core_edge, tuple(words[3]) + tuple(words[4:])))
             elif kind == "F":
                 trace.fabric.append((int(words[2]), tuple(words[3]) + tuple(words[4:])))
             elif kind == "A":
+                core_edge = max(core_edge, int(words[3]))
                 trace.address.append((int(words[2]), int(words[3]), words[4], int(words[5], 16)))
+            elif kind == "I":
+                trace.inputs.append(" ".join(words[2:]))
             elif kind == "E":
                 trace.core_edges = int(words[2])
                 trace.fabric_edges = int(words[3])
+                trace.end_ps = int(words[4]) if len(words) > 4 else 0
                 trace.complete = seen_header
+        elif line.lstrip().startswith(("KEPT ", "KEPT? ")):
+            words = line.split()
+            trace.kept.append(Kept(words[0] == "KEPT", int(words[1]), int(words[2]), int(words[3]), int(words[4]),
+                                   words[5], words[6:18], core_edge))
         elif line.startswith("BENCH FAIL"):
             trace.failures.append(line)
         elif line.strip() == "BENCH PASS":
@@ -210,8 +285,9 @@ class Comparison:
     length_differs: bool
     address_differs: int
 
-    def differing_cycles(self, domain):
-        return sum(segment.stop - segment.start for segment in self.segments if segment.domain == domain)
+    def differing_cycles(self, domain, unexplained=False):
+        return sum(segment.stop - segment.start for segment in self.segments
+                   if segment.domain == domain and not (unexplained and segment.reason))
 
     def total(self):
         return (self.differing_cycles("core") + self.differing_cycles("fabric") + int(self.length_differs)
@@ -231,13 +307,262 @@ def compare_traces(first, second):
     return Comparison(core_end, fabric_end, segments, length_differs, address_differs)
 
 
-def describe(segment):
+def describe(segment, width=64):
     span = f"{segment.start}" if segment.stop == segment.start + 1 else f"{segment.start}-{segment.stop - 1}"
-    parts = [f"{name} ref={segment.first.get(name)} rev={segment.second.get(name)}" for name in segment.fields]
-    return f"{segment.domain} {span}: " + ", ".join(parts)
+    parts = [f"{name} A={str(segment.first.get(name))[-width:]} B={str(segment.second.get(name))[-width:]}"
+             for name in segment.fields]
+    text = f"{segment.domain} {span}: " + ", ".join(parts)
+    return text + (f"  [{segment.reason}]" if segment.reason else "  [UNEXPLAINED]")
+
+
+# Differences with the bit set, each traced to a kept PRB
+
+def hex_value(text):
+    try:
+        return int(text, 16)
+    except (TypeError, ValueError):
+        return None
+
+
+def signed_difference(revised, reference):
+    difference = (revised - reference) & 0xFFFFFFFF
+    return difference - (1 << 32) if difference & 0x80000000 else difference
+
+
+def write_matches(kept, values):
+    bank = hex_value(values.get("sm_bank"))
+    row = hex_value(values.get("sm_row"))
+    beam = hex_value(values.get("sm_beam"))
+    re_beam = hex_value(values.get("sm_re_beam"))
+    if None in (bank, row, beam, re_beam) or kept.outcome != "written":
+        return False
+    symbol_index, prb = divmod(row, GRID_PRBS)
+    slot_low, symbol = divmod(symbol_index, 14)
+    if bank != kept.stream or prb != kept.prb or symbol != kept.symbol:
+        return False
+    if not any(kept.slot % (2 << mu) == slot_low for mu in range(3)):
+        return False
+    for re in range(12):
+        interval = (re_beam >> (2 * re)) & 3
+        if kept.beams[re] == "-" or int(kept.beams[re]) != (beam >> (15 * interval)) & 0x7FFF:
+            return False
+    return True
+
+
+class Explainer:
+    def __init__(self, revised):
+        self.revised = revised
+        self.kept = revised.kept
+        self.resets = []
+        previous = "0"
+        for edge, values in revised.core:
+            init = values[3]
+            if init == "1" and previous != "1":
+                self.resets.append(edge)
+            previous = init
+        self.ratio = revised.core_edges / max(1, revised.fabric_edges)
+        self.err0_explained = set()
+
+    def epoch(self, edge):
+        return sum(1 for reset in self.resets if reset <= edge)
+
+    def kept_in_epoch(self, edge, certain_only):
+        epoch = self.epoch(edge)
+        return [kept for kept in self.kept if self.epoch(kept.edge) == epoch and (kept.certain or not certain_only)]
+
+    def core(self, segment, previous):
+        first, second = segment.first, segment.second
+        others = set(segment.fields) - EAST_DATA - {"sm_valid"}
+        if others:
+            return ""
+        if first.get("sm_valid") == "0" and second.get("sm_valid") == "1" and segment.stop == segment.start + 1:
+            for kept in self.kept:
+                if not kept.shown and write_matches(kept, second):
+                    kept.shown = f"east write at core cycle {segment.start}"
+                    return f"kept PRB {kept.stream}/{kept.slot}/{kept.symbol}/{kept.prb} written"
+            return ""
+        held = (previous is not None and previous.reason and previous.domain == "core"
+                and previous.stop == segment.start and "sm_valid" not in segment.fields
+                and first.get("sm_valid") == "0")
+        return "east port holds the kept PRB" if held else ""
+
+    def counter(self, index, difference, edge):
+        kinds = {PRB_WRITTEN: ("written",), UP_DUPLICATE: ("UP_DUPLICATE",), UP_UNCOVERED: ("UP_UNCOVERED",),
+                 UP_OVERLAP: ("written", "UP_DUPLICATE", "UP_UNCOVERED"), UP_MISSING: ("written",)}
+        if index not in kinds:
+            return ""
+        sign = -1 if index in (UP_OVERLAP, UP_MISSING) else 1
+        settled = [kept for kept in self.kept_in_epoch(edge, True)
+                   if kept.outcome in kinds[index] and kept.edge + SETTLE_CYCLES <= edge]
+        possible = [kept for kept in self.kept_in_epoch(edge, False)
+                    if kept.outcome in kinds[index] and kept.edge <= edge + READ_CYCLES]
+        low = 0 if index == UP_MISSING else len(settled)
+        if not low <= sign * difference <= len(possible) or difference == 0:
+            return ""
+        if index == UP_OVERLAP:
+            ordered = [kept for kept in self.kept_in_epoch(edge, True) if kept.edge <= edge + READ_CYCLES]
+            for kept in ordered[:sign * difference]:
+                if not kept.shown:
+                    kept.shown = f"UP_OVERLAP read at core cycle {edge}"
+        return f"COUNT[{index}] {difference:+d} from {len(possible)} kept PRBs"
+
+    def error_capture(self, reference, revised, edge):
+        if reference is None or not reference >> 31:
+            return ""
+        reason = (reference >> 22) & 0xF
+        stream, slot = reference & 0x1F, (reference >> 5) & 0xF
+        symbol, prb = (reference >> 9) & 0xF, (reference >> 13) & 0x1FF
+        if reason != UP_OVERLAP:
+            return ""
+        for kept in self.kept_in_epoch(edge, False):
+            if (kept.stream, kept.slot, kept.symbol, kept.prb) != (stream, slot, symbol, prb):
+                continue
+            if kept.edge > edge + READ_CYCLES:
+                continue
+            new_reason = OUTCOME_REASON[kept.outcome]
+            if new_reason is not None and revised != (reference & ~(0xF << 22)) | (new_reason << 22):
+                return ""
+            return f"ERR0 of kept PRB {stream}/{slot}/{symbol}/{prb}"
+        return ""
+
+    def fabric(self, segment, phases):
+        first, second = segment.first, segment.second
+        if segment.fields == ["ahb_irq"]:
+            edge = int(segment.start * self.ratio)
+            return "interrupt of a changed event" if any(kept.edge <= edge for kept in self.kept) else ""
+        if segment.fields != ["ahb_hrdata"]:
+            return ""
+        reads = [phase for phase in phases if phase[0] < segment.start and phase[2] == "r"]
+        if not reads:
+            return ""
+        _, edge, _, address = reads[-1]
+        reference, revised = hex_value(first.get("ahb_hrdata")), hex_value(second.get("ahb_hrdata"))
+        if reference is None or revised is None:
+            return ""
+        if address == ADDRESS_IRQ_ENABLE:
+            return "IRQ_ENABLE bit 16 read back" if revised == reference | OVERRIDE_BIT and not reference & OVERRIDE_BIT else ""
+        if address == ADDRESS_ERR0:
+            reason = self.error_capture(reference, revised, edge)
+            if reason:
+                self.err0_explained.add(reads[-1][0])
+            return reason
+        if address == ADDRESS_ERR1:
+            err0 = [phase for phase in reads if phase[3] == ADDRESS_ERR0]
+            return "ERR1 of the changed ERR0" if err0 and err0[-1][0] in self.err0_explained else ""
+        if address == ADDRESS_IRQ_STATUS:
+            changed = reference ^ revised
+            cleared = reference & ~revised
+            if changed & ~((1 << UP_DUPLICATE) | (1 << UP_UNCOVERED) | (1 << UP_OVERLAP)) or cleared & ~(1 << UP_OVERLAP):
+                return ""
+            return "IRQ_STATUS event bit" if any(kept.edge <= edge for kept in self.kept) else ""
+        if ADDRESS_COUNT <= address < ADDRESS_COUNT + 64:
+            return self.counter((address - ADDRESS_COUNT) // 4, signed_difference(revised, reference), edge)
+        return ""
+
+    def run(self, comparison):
+        phases = self.revised.address
+        previous = None
+        for segment in comparison.segments:
+            if segment.domain == "core":
+                segment.reason = self.core(segment, previous)
+                previous = segment
+        # hrdata holds the last read, so a difference may run on past later address phases
+        previous = None
+        for segment in (s for s in comparison.segments if s.domain == "fabric"):
+            held = (previous is not None and previous.reason and previous.stop == segment.start
+                    and segment.fields == previous.fields
+                    and all(segment.first.get(name) == previous.first.get(name)
+                            and segment.second.get(name) == previous.second.get(name) for name in segment.fields))
+            segment.reason = previous.reason if held else self.fabric(segment, phases)
+            previous = segment
+        for kept in self.kept:
+            if kept.shown or not kept.certain:
+                continue
+            after = [reset for reset in self.resets if kept.edge <= reset <= kept.edge + SETTLE_CYCLES]
+            if after and kept.outcome == "written":
+                kept.shown = "lost in the core reset that followed"
+        return [kept for kept in self.kept if kept.certain and not kept.shown]
+
+
+# Credits held at each core edge, counted at the port as the interface
+# specification defines them, for the report on a difference left unexplained.
+# The testbench clock toggles every half period rounded to 1 ps.
+
+def port_credits(trace, inputs, period_ns):
+    half_ps = round(period_ns * 500)
+    changes = [(int(words[0]), words[2] == "1") for words in (line.split() for line in inputs) if words[1] == "K"]
+    credits = []
+    held = 0
+    change = 0
+    value = None
+    credit = False
+    for edge in range(trace.core_edges):
+        while change < len(changes) and changes[change][0] < half_ps * (2 * edge + 1):
+            credit = changes[change][1]
+            change += 1
+        while value is None or (value[0] < len(trace.core) and trace.core[value[0]][0] <= edge):
+            index = 0 if value is None else value[0]
+            value = (index + 1, trace.core[index][1])
+        credits.append(held)
+        if value[1][3] == "1":
+            held = 0
+            continue
+        held -= value[1][2] == "1"
+        if credit and held != 64:
+            held += 1
+    return credits
+
+
+def first_unexplained(comparison, reference, revised, period_ns):
+    core = [segment for segment in comparison.segments if segment.domain == "core" and not segment.reason]
+    if not core:
+        return ""
+    segment = core[0]
+    reference_credits = port_credits(reference, revised.inputs, period_ns)
+    revised_credits = port_credits(revised, revised.inputs, period_ns)
+    ready = [other.start for other in comparison.segments if other.domain == "core" and "up_tready" in other.fields]
+    kept = sum(1 for item in revised.kept if item.outcome == "written" and item.edge <= segment.start)
+    text = (f"first unexplained core cycle {segment.start} ({', '.join(segment.fields)}): credits held at the port "
+            f"A {reference_credits[segment.start]}, B {revised_credits[segment.start]}, {kept} kept PRBs written "
+            f"before it")
+    if ready:
+        text += f", up_tready differs from cycle {ready[0]} on, after which A's replayed stimulus no longer fits A"
+    return text
+
+
+def override_seen(trace):
+    reads = [phase for phase in trace.address if phase[2] == "r" and phase[3] == ADDRESS_IRQ_ENABLE]
+    for edge, _, _, _ in reads:
+        values = [value for fabric_edge, value in trace.fabric if fabric_edge > edge]
+        if values and (hex_value(values[0][3]) or 0) & OVERRIDE_BIT:
+            return True
+    return False
 
 
 # Main
+
+def stimulus_file(trace, path):
+    lines = list(trace.inputs) + [f"{trace.end_ps} E"]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def check_trace(label, trace, job):
+    if not trace.complete:
+        return [f"{label} trace incomplete (exit {job.code}), see {job.log}"]
+    if job.top == REPLAY_TOP:
+        return []
+    if not trace.passed:
+        return [f"{label} bench did not pass, see {job.log}"]
+    return []
+
+
+def print_segments(segments, show, only_unexplained=False):
+    listed = [segment for segment in segments if not (only_unexplained and segment.reason)]
+    for segment in listed[:show]:
+        print(f"    {describe(segment)}")
+    if len(listed) > show:
+        print(f"    ... {len(listed) - show} more")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -248,6 +573,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--simulator", choices=["sim", "verilator"], default="sim")
     parser.add_argument("--fault", action="store_true", help="revised with one output bit inverted once")
+    parser.add_argument("--override", action="store_true", help="also compare with the beam override bit set")
     parser.add_argument("--runs", nargs="*", help="run names to compare, default all")
     parser.add_argument("--show", type=int, default=5, help="differences printed for each run")
     arguments = parser.parse_args()
@@ -260,87 +586,156 @@ def main():
     project = Path(".").resolve()
     design = json.loads(Path(arguments.design).read_text())
     work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
     top = design["bench"]["top"]
     period = design["clocks"][0]["period_ns"]
     runs = [plusargs for plusargs in design["bench"]["plusargs"]
             if not arguments.runs or run_name(plusargs) in arguments.runs]
     if not runs:
         raise SystemExit("compare: no bench run selected")
-
     if arguments.simulator == "sim" and not os.environ.get("SIM_BENCH"):
         raise SystemExit("compare: SIM_BENCH is not set, run through make compare")
 
     revised_root = Path(arguments.revised).resolve()
     if arguments.fault:
-        revised_root = make_fault_copy(revised_root, design, work)
+        revised_root = make_fault_copy(revised_root, work)
     reference = Revision("reference", Path(arguments.reference).resolve(), [])
     revised = Revision("revised", revised_root, [])
     for revision in (reference, revised):
         revision.sources = revision_sources(revision.root, design, project)
         (work / revision.name).mkdir(parents=True, exist_ok=True)
 
+    # bench runs of both revisions, and of the revised one with the bit set
     start = time.time()
-    if arguments.simulator == "verilator":
-        with ThreadPoolExecutor(max_workers=2) as pool:
-            list(pool.map(lambda revision: build_verilator(revision, top, work, max(1, arguments.jobs // 2)),
-                          (reference, revised)))
-
-    jobs = []
+    clear_jobs = []
+    set_jobs = []
     for plusargs in runs:
-        words = plusargs.split() + ["+trace", f"+period_ns={period}"]
+        words = plusargs.split() + ["+trace"]
+        name = file_name(run_name(plusargs))
         for revision in (reference, revised):
-            log = work / revision.name / f"{file_name(run_name(plusargs))}.log"
-            jobs.append((revision, top, words, log, arguments.simulator))
-    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        outcomes = list(pool.map(simulate, jobs))
+            clear_jobs.append(Job(revision, top, bench_sources(revision, design["bench"]["files"]),
+                                  words + [f"+period_ns={period}"], work / revision.name / f"{name}.log"))
+        if arguments.override:
+            set_jobs.append(Job(revised, top, bench_sources(revised, design["bench"]["files"]),
+                                words + ["+trace_inputs", "+beam_override=1", "+kept_log", f"+period_ns={period}"],
+                                work / revised.name / f"{name}.override.log"))
+    run_jobs(clear_jobs + set_jobs, arguments.simulator, arguments.jobs, work)
+
+    # both revisions driven with the stimulus of each run with the bit set
+    replay_jobs = []
+    set_traces = []
+    for job in set_jobs:
+        trace = read_trace(job.log)
+        set_traces.append(trace)
+        stimulus = job.log.with_suffix(".stimulus")
+        stimulus_file(trace, stimulus)
+        for revision in (reference, revised):
+            replay_jobs.append(Job(revision, REPLAY_TOP, bench_sources(revision, REPLAY_FILES),
+                                   [f"+stimulus={stimulus}", "+trace", f"+period_ns={period}"],
+                                   work / revision.name / job.log.name.replace(".override.log", ".replay.log")))
+    if replay_jobs:
+        run_jobs(replay_jobs, arguments.simulator, arguments.jobs, work)
     simulated = time.time() - start
+    count = len(clear_jobs) + len(set_jobs) + len(replay_jobs)
+    print(f"compare: {count} simulations in {simulated:.0f} s, {arguments.jobs} side by side ({arguments.simulator})")
 
     failed = 0
     summary = []
-    print(f"compare: {len(jobs)} bench runs simulated in {simulated:.0f} s on {arguments.jobs} jobs "
-          f"({arguments.simulator})")
-    print(f"{'run':<28} {'core cycles':>12} {'fabric cycles':>14} {'core diff':>10} {'fabric diff':>12}  result")
+    print("\nBit clear: each revision with its own testbench")
+    print(f"{'run':<22} {'core cycles':>12} {'fabric cycles':>14} {'core diff':>10} {'fabric diff':>12}  result")
     for index, plusargs in enumerate(runs):
         name = run_name(plusargs)
-        reference_job, revised_job = jobs[2 * index], jobs[2 * index + 1]
-        first = read_trace(reference_job[3])
-        second = read_trace(revised_job[3])
-        problems = []
-        for label, trace, outcome, job in (("reference", first, outcomes[2 * index], reference_job),
-                                           ("revised", second, outcomes[2 * index + 1], revised_job)):
-            if not trace.complete:
-                problems.append(f"{label} trace incomplete (exit {outcome[0]}), see {job[3]}")
-            elif not trace.passed:
-                problems.append(f"{label} bench did not pass, see {job[3]}")
+        reference_job, revised_job = clear_jobs[2 * index], clear_jobs[2 * index + 1]
+        first, second = read_trace(reference_job.log), read_trace(revised_job.log)
+        problems = check_trace("A", first, reference_job) + check_trace("B", second, revised_job)
         comparison = compare_traces(first, second)
-        core_diff = comparison.differing_cycles("core")
-        fabric_diff = comparison.differing_cycles("fabric")
         if comparison.length_differs:
             problems.append(f"run lengths differ: {first.core_edges}/{first.fabric_edges} against "
                             f"{second.core_edges}/{second.fabric_edges} edges")
         if comparison.address_differs:
             problems.append(f"{comparison.address_differs} AHB address phases differ")
         result = "equal" if comparison.total() == 0 and not problems else "DIFFERENT"
-        if result != "equal":
-            failed += 1
-        print(f"{name:<28} {comparison.core_cycles:>12} {comparison.fabric_cycles:>14} {core_diff:>10} "
-              f"{fabric_diff:>12}  {result}")
+        failed += result != "equal"
+        print(f"{name:<22} {comparison.core_cycles:>12} {comparison.fabric_cycles:>14} "
+              f"{comparison.differing_cycles('core'):>10} {comparison.differing_cycles('fabric'):>12}  {result}")
         for problem in problems:
             print(f"    {problem}")
-        for segment in comparison.segments[:arguments.show]:
-            print(f"    {describe(segment)}")
-        if len(comparison.segments) > arguments.show:
-            print(f"    ... {len(comparison.segments) - arguments.show} more")
-        summary.append({"run": name, "core_cycles": comparison.core_cycles,
-                        "fabric_cycles": comparison.fabric_cycles, "core_differences": core_diff,
-                        "fabric_differences": fabric_diff, "problems": problems,
-                        "seconds": [round(outcomes[2 * index][1], 1), round(outcomes[2 * index + 1][1], 1)]})
+        print_segments(comparison.segments, arguments.show)
+        summary.append({"run": name, "bit": 0, "core_cycles": comparison.core_cycles,
+                        "fabric_cycles": comparison.fabric_cycles,
+                        "core_differences": comparison.differing_cycles("core"),
+                        "fabric_differences": comparison.differing_cycles("fabric"), "problems": problems,
+                        "result": result})
+
+    if arguments.override:
+        print("\nBit set: both revisions driven with the stimulus of the revised testbench run with +beam_override=1")
+        print(f"{'run':<22} {'core cycles':>12} {'fabric cycles':>14} {'core diff':>10} {'fabric diff':>12} "
+              f"{'kept':>6} {'written':>8} {'unexplained':>12}  result")
+        for index, plusargs in enumerate(runs):
+            name = run_name(plusargs)
+            set_job = set_jobs[index]
+            reference_job, revised_job = replay_jobs[2 * index], replay_jobs[2 * index + 1]
+            recorded = set_traces[index]
+            first, second = read_trace(reference_job.log), read_trace(revised_job.log)
+            problems = (check_trace("B with the bit set", recorded, set_job) + check_trace("A replay", first, reference_job)
+                        + check_trace("B replay", second, revised_job))
+
+            # The replay must give the recorded run back exactly, or it proves nothing.
+            fidelity = compare_traces(second, recorded)
+            if fidelity.total():
+                problems.append(f"replay of B differs from its recorded run in {fidelity.total()} cycles")
+
+            if recorded.complete and not override_seen(recorded):
+                problems.append("B never read back IRQ_ENABLE with bit 16 set, so the bit was not set")
+
+            comparison = compare_traces(first, recorded)
+            if comparison.length_differs or comparison.address_differs:
+                problems.append("replay of A differs in length or AHB address phases")
+            recorded.kept.sort(key=lambda kept: kept.edge)
+            missing = Explainer(recorded).run(comparison)
+            unexplained = [segment for segment in comparison.segments if not segment.reason]
+            for kept in missing:
+                problems.append(f"kept PRB {kept.stream}/{kept.slot}/{kept.symbol}/{kept.prb} ({kept.outcome}) "
+                                f"shows no difference")
+            certain = [kept for kept in recorded.kept if kept.certain]
+            written = [kept for kept in certain if kept.outcome == "written"]
+            result = "explained" if not unexplained and not problems else "FAILED"
+            failed += result != "explained"
+            print(f"{name:<22} {comparison.core_cycles:>12} {comparison.fabric_cycles:>14} "
+                  f"{comparison.differing_cycles('core'):>10} {comparison.differing_cycles('fabric'):>12} "
+                  f"{len(certain):>6} {len(written):>8} {len(unexplained):>12}  {result}")
+            diagnosis = first_unexplained(comparison, first, recorded, period)
+            if diagnosis:
+                problems.append(diagnosis)
+            for problem in problems:
+                print(f"    {problem}")
+            print_segments(comparison.segments, arguments.show, only_unexplained=True)
+            (work / f"{file_name(name)}.differences.txt").write_text(
+                "".join(describe(segment, 256) + "\n" for segment in comparison.segments)
+                + "".join(f"kept {kept.stream}/{kept.slot}/{kept.symbol}/{kept.prb} {kept.outcome}"
+                          f"{'' if kept.certain else ' (in flight)'}: {kept.shown or 'not shown'}\n"
+                          for kept in recorded.kept))
+            reasons = {}
+            for segment in comparison.segments:
+                key = re.sub(r" [0-9]+/[0-9]+/[0-9]+/[0-9]+| [+-][0-9]+ from .*", "", segment.reason) or "unexplained"
+                reasons[key] = reasons.get(key, 0) + segment.stop - segment.start
+            summary.append({"run": name, "bit": 1, "core_cycles": comparison.core_cycles,
+                            "fabric_cycles": comparison.fabric_cycles,
+                            "core_differences": comparison.differing_cycles("core"),
+                            "fabric_differences": comparison.differing_cycles("fabric"),
+                            "kept": len(certain), "kept_in_flight": len(recorded.kept) - len(certain),
+                            "kept_written": len(written),
+                            "kept_lost_in_reset": sum(1 for kept in certain if kept.shown.startswith("lost")),
+                            "unexplained": len(unexplained), "reasons": reasons, "problems": problems,
+                            "result": result})
 
     (work / "summary.json").write_text(json.dumps({"simulator": arguments.simulator, "fault": arguments.fault,
+                                                   "override": arguments.override,
                                                    "seconds": round(time.time() - start), "runs": summary},
                                                   indent=1) + "\n")
-    print(f"compare: {len(runs) - failed} runs equal, {failed} different, in {time.time() - start:.0f} s")
+    print(f"\ncompare: {len(summary) - failed} of {len(summary)} comparisons passed in {time.time() - start:.0f} s")
     return 1 if failed else 0
 
 
