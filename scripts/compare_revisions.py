@@ -402,7 +402,7 @@ class Explainer:
         if index == UP_OVERLAP:
             ordered = [kept for kept in self.kept_in_epoch(edge, True) if kept.edge <= edge + READ_CYCLES]
             for kept in ordered[:sign * difference]:
-                if not kept.shown:
+                if not kept.shown and kept.outcome != "written":
                     kept.shown = f"UP_OVERLAP read at core cycle {edge}"
         return f"COUNT[{index}] {difference:+d} from {len(possible)} kept PRBs"
 
@@ -696,9 +696,11 @@ def main():
             recorded.kept.sort(key=lambda kept: kept.edge)
             missing = Explainer(recorded).run(comparison)
             unexplained = [segment for segment in comparison.segments if not segment.reason]
-            for kept in missing:
+            for kept in missing[:arguments.show]:
                 problems.append(f"kept PRB {kept.stream}/{kept.slot}/{kept.symbol}/{kept.prb} ({kept.outcome}) "
                                 f"shows no difference")
+            if len(missing) > arguments.show:
+                problems.append(f"... {len(missing) - arguments.show} more kept PRBs show no difference")
             certain = [kept for kept in recorded.kept if kept.certain]
             written = [kept for kept in certain if kept.outcome == "written"]
             result = "explained" if not unexplained and not problems else "FAILED"
@@ -728,6 +730,7 @@ def main():
                             "kept": len(certain), "kept_in_flight": len(recorded.kept) - len(certain),
                             "kept_written": len(written),
                             "kept_lost_in_reset": sum(1 for kept in certain if kept.shown.startswith("lost")),
+                            "kept_not_shown": len(missing),
                             "unexplained": len(unexplained), "reasons": reasons, "problems": problems,
                             "result": result})
 
