@@ -578,7 +578,7 @@ def main():
     parser.add_argument("--show", type=int, default=5, help="differences printed for each run")
     arguments = parser.parse_args()
 
-    # The simulator starts helper threads of its own, so the whole comparison
+    # The simulator starts threads of its own beside each run, so the whole comparison
     # is held to as many CPUs as it runs jobs.
     cpus = sorted(os.sched_getaffinity(0))[:arguments.jobs]
     os.sched_setaffinity(0, cpus)
