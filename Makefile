@@ -285,6 +285,20 @@ reset-xcheck:
 	@python3 scripts/reset_xcheck.py --sources $(RESET_RTL) $(wildcard tb/models/*.v) \
 	  --bench tb/scan/reset_xcheck_tb.sv --work $(BUILD_DIR)/reset_xcheck
 
+# Properties of the tree walker alone, with the tree banks' read data free: the proof must
+# pass, and each control property must fail, so that a setup that passes everything is caught.
+WALKER_PROPS_DIR = $(BUILD_DIR)/walker_props
+WALKER_PROPS_CONTROLS = lane6 carried
+.PHONY: walker_props
+walker_props:
+	@mkdir -p $(WALKER_PROPS_DIR)
+	@result=$$($(call FORMAL_TASK,$(WALKER_PROPS_DIR),$(WALKER_PROPS_JOB),prove)); \
+	 echo "walker_props: prove $$result (must be proved)"; test "$$result" = proved
+	@for task in $(WALKER_PROPS_CONTROLS); do \
+	   result=$$($(call FORMAL_TASK,$(WALKER_PROPS_DIR),$(WALKER_PROPS_JOB),$$task)); \
+	   echo "walker_props: control $$task $$result (must fail)"; test "$$result" = failed; \
+	 done
+
 # Feed points for the drop analysis, from the power grid
 SOURCES_TOML = signoff/$(DESIGN)_power.toml
 power_sources: $(pdn_STAMP)
