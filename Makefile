@@ -223,10 +223,11 @@ image_routed:
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/final.def IMAGE=$(ROUTED_IMAGE) $(OPENROAD) $(FLOW_LIB)/image_routed.tcl
 
 # Landing checks: sources with coverage, the flow through placement with its checks, equivalence, the placed
-# layout's constraints and taps, and the floorplan. Every step runs, and the last line counts them.
+# layout's constraints and taps, the floorplan, and our own bench and property checks. Every step runs,
+# and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
-CI_STEPS = sources place equiv early floorplan scan reset
+CI_STEPS = sources place equiv early floorplan scan reset lines walker
 ci:
 	@passed=0; failed=0; \
 	 for step in $(CI_STEPS); do \
@@ -249,6 +250,8 @@ ci_floorplan: check
 ci_scan: place
 	$(MAKE) --no-print-directory scan-shift
 ci_reset: reset-xcheck
+ci_lines: line-reads
+ci_walker: walker_props
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -274,7 +277,7 @@ $(SCAN_DIR)/placed.v $(SCAN_DIR)/final.v: scripts/scan_netlist.tcl
 	@IN_DB=$(filter %.odb,$^) NETLIST=$@ $(PNR) scripts/scan_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/scan_netlist.log; exit 1; }
 
-.PHONY: scan-shift reset-xcheck
+.PHONY: scan-shift reset-xcheck line-reads
 scan-shift: $(SCAN_NETLIST)
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(REPORT_DIR)/scan_chains.txt \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --bench tb/scan/scan_shift_tb.sv --work $(SCAN_DIR)
@@ -298,6 +301,14 @@ walker_props:
 	   result=$$($(call FORMAL_TASK,$(WALKER_PROPS_DIR),$(WALKER_PROPS_JOB),$$task)); \
 	   echo "walker_props: control $$task $$result (must fail)"; test "$$result" = failed; \
 	 done
+
+# Every bench run with a check bound into the delay line's register files: a read must take a
+# word that was written and not read since. The sign-off's bench may not reach inside the design,
+# so this check runs here on its own. LINE_READS_RTL can swap in other sources.
+LINE_READS_RTL ?= $(RTL_FILES)
+line-reads:
+	@python3 scripts/line_reads.py --sources $(LINE_READS_RTL) $(wildcard tb/models/*.v) \
+	  --check tb/cuc_line_check.sv --work $(BUILD_DIR)/line_reads
 
 # Feed points for the drop analysis, from the power grid
 SOURCES_TOML = signoff/$(DESIGN)_power.toml
