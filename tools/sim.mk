@@ -1,4 +1,4 @@
-# Simulator calls of the scan shift and reset checks: the top follows, then the sources and plusargs
+# Simulator calls of the scan shift, reset and delay-line read checks: the top follows, then the sources and plusargs
 
 # Every path and limit in the kit's cell models is zero, so their specify blocks are left out.
 SIM_NETLIST = $(SIM) --threads $(THREADS) --seed 1 -nospecify --top
