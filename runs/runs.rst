@@ -101,3 +101,6 @@ hand.
      - 0
      - 28 952
      - `outline at freeze <outline-freeze.rst>`_
+
+Checks outside the flow have records of their own: `mutants 16 and 24
+<surviving-mutants.rst>`_.
