@@ -39,11 +39,14 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     }
     dict set heads $index $net
 
+    # Only the buffers that drive nothing but the way to the port are passed: repair may have put
+    # a buffer there that also drives the last flop's logic.
     set tail [$block findBTerm "$::env(SCAN_OUT)\[$index\]"]
     set net [$tail getNet]
     while 1 {
         set pin [driver $net]
-        if {$pin eq "" || ![is_buffer [$pin getInst]]} {
+        if {$pin eq "" || ![is_buffer [$pin getInst]]
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
             break
         }
         set tail [[$pin getInst] findITerm A]
