@@ -102,3 +102,62 @@ Second review
      - medium
      - Nodes are filtered before the admit queue, outside the loop, so that the window never meets more expired nodes than it can discard.
      - ``review`` (nine sections on PRB 0 and a tenth on PRBs 1 to 9), ``filter``
+
+Review of the late change
+-------------------------
+
+The beam override of revision B was reviewed from the requirements, doc/eco.rst
+and the changed cover check by a reviewer who had no part in it. The cases
+worked without a fault are kept as bench runs: two, three and four intervals
+claiming one RE with the later section on either side of the start order, a
+loser that keeps the REs the winner leaves, an overlap together with an
+uncovered RE, more than four intervals, no interval, the bit changed between
+PRBs of one section, and each reset alone and together (``override``,
+``override_switch``, ``reset_core``, ``reset_fabric`` and ``reset_both`` with
+``+beam_override=1``). Equal arrival orders cannot reach the window, because
+all intervals of a PRB come from one walk of one stream-slot tree and each
+section of a tree has its own number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 25 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - Software that writes ``IRQ_ENABLE`` = 0xFFFFFFFF to enable every
+       interrupt also sets bit 16. Stream 0 has (start 0, count 10, reMask
+       0xFFF) and (start 2, count 4, reMask 0x00F); revision A drops PRBs 2 to
+       5 as overlaps, revision B writes them.
+     - medium
+     - Open. Bits 31:16 of ``IRQ_ENABLE`` were not specified as reserved in
+       revision A, so revision B gives bit 16 a meaning. Software must write
+       them as 0 unless it wants the override. Qualifying the write with bits
+       31:17 at 0 was proposed and not made.
+     - none yet
+   * - E2
+     - The change maps to 288 more cells in the cover check than planned (about
+       120 gates), so the ECO's cells added or moved approach the bound of 400.
+     - medium
+     - Open. Comparing each pair of intervals once and using the complement
+       for the reverse maps to 59 cells fewer and was not made, since the RTL
+       and its tests were fixed before the ECO ran.
+     - sign-off goal ``eco_cells`` of ``signoff/cuc_eco.toml``
+   * - E3
+     - doc/eco.rst said that a cover check usually comes 11 or more cycles
+       after its beat is accepted; in back-to-back traffic it came after 8.
+     - low
+     - Document corrected. The switching rule rests only on the minimum of
+       three cycles and holds.
+     - ``override_switch``
+   * - E4
+     - ``make eco_sources`` applied only the patches that exist, so a missing
+       testbench patch would let the revision B runs pass on revision A's
+       bench, which ignores ``+beam_override``.
+     - low
+     - The three patches of eco/ are in place. The bench reads ``IRQ_ENABLE``
+       back after setting the bit.
+     - ``workload +beam_override=1``

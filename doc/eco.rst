@@ -160,8 +160,8 @@ with no further flop, and samples it in every cycle. Each PRB is checked
 wholly with one value of the bit, the value in the cycle of its cover check.
 
 The cover check of a PRB comes at least three ``core_clk`` cycles after its
-beat is accepted, and usually 11 or more, since it first passes the delay
-line. The synchronizer takes two or three ``core_clk`` edges. This gives the
+beat is accepted. In back-to-back traffic it was seen as early as 8 cycles
+after acceptance. The synchronizer takes two or three ``core_clk`` edges. This gives the
 following rules.
 
 * Every PRB accepted on ``up_tdata`` after the ``fab_clk`` edge that ends
