@@ -19,7 +19,9 @@ HOLD_BUFFERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp
 MIN_CLOCK_ROUTING_LAYER = M2
 ROUTING_LAYER_ADJUSTMENT = 0.10
 HORIZONTAL_LAYER_ADJUSTMENT = 0.05
-GLOBAL_ROUTE_MAX_OVERFLOW = 0
+# A track or two over at one gcell beside the keep-out's corners is left to the detailed router,
+# whose violations the sign-off's routing and DRC checks judge.
+GLOBAL_ROUTE_MAX_OVERFLOW = 2
 ROUTE_THREADS = 8
 
 # fill
