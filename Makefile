@@ -368,3 +368,5 @@ compare: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)
 compare_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_fault --fault
+
+include $(BLOCK_DIR)/eco.mk

@@ -106,4 +106,15 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a single transfer is taken alike as NONSEQ or SEQ, and no register holds bits above 19"
 
-# The ECO's [frozen] table and its goals follow here with the layout.
+# Revision B is revision A's routed database with the change made by script: the ports, pins,
+# outline and clock tree stay, but for the three new flops on existing leaves.
+[frozen]
+start = "build/cuc/final.def"
+keep = ["ports", "pins", "outline", "clock_tree"]
+except = ["u_regs/beam_override*", "u_override_sync/stage*"]
+reason = "the beam override bit and its synchronizer are the change's own flops, on existing clock leaves"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400

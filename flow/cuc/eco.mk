@@ -1,0 +1,53 @@
+# Revision B: the late change as an ECO on revision A's routed database
+
+ECO_SOURCES = $(ECO_DIR)/src
+ECO_SYNTH = $(ECO_DIR)/synth.v
+ECO_REPORTS = $(ECO_DIR)/reports
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_INPUTS = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco.mk scripts/eco_patch.py $(FLOW_LIB)/clock_tree.tcl \
+    $(sort $(wildcard eco/*.patch)) tools/synth.tcl
+eco_KEY := $(call content_key,$(final_KEY) $(LAYOUT_VALUES) $(HOLD_BUFFERS) $(HOLD_SLACK_MARGIN),$(ECO_INPUTS))
+eco_STAMP := $(ECO_DIR)/stamps/final.$(eco_KEY)
+
+# The changed RTL is synthesized with the same script and settings as revision A.
+.PHONY: eco_synth eco gds_eco views_eco
+eco_synth: eco_sources
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$$(echo $(ECO_SOURCES)/rtl/*.v)"
+
+# Revision A's netlist as routed, the patch from the two netlists, and the ECO round itself
+eco: $(eco_STAMP)
+$(eco_STAMP): $(final_STAMP) $(views_STAMP) | eco_synth
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(ECO_DIR)/stamps
+	@rm -f $(ECO_DIR)/stamps/final.*
+	@echo "eco: $(ECO_DIR)/final.odb"
+	@start=$$(date +%s); \
+	 IN_DB=$(BUILD_DIR)/final.odb NETLIST=$(ECO_DIR)/routed.v $(PNR) scripts/scan_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
+	   || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }; \
+	 python3 scripts/eco_patch.py --routed $(ECO_DIR)/routed.v --changed $(ECO_SYNTH) --liberty $(LAYOUT_LIB_FILES) \
+	   --constant $(EQUIV_CONSTANTS) --ignore-ports '$(SCAN_OUT)*' \
+	   --tcl $(ECO_DIR)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.txt > $(ECO_LOGS)/eco_patch.log 2>&1 \
+	   || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }; \
+	 IN_DB=$(BUILD_DIR)/final.odb OUT_DB=$(ECO_DIR)/final ECO_PATCH=$(ECO_DIR)/eco_patch.tcl A_SPEF_DIR=$(VIEW_DIR) \
+	   A_CHAINS=$(REPORT_DIR)/scan_chains_ordered.txt REPORT_DIR=$(ECO_REPORTS) \
+	   $(PNR) $(BLOCK_DIR)/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }; \
+	 echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.txt
+	@cat $(ECO_REPORTS)/eco_summary.txt
+	@touch $@
+
+# GDS and views of revision B, by the same rules as revision A's
+gds_eco views_eco: eco
+	@$(MAKE) --no-print-directory $(patsubst %_eco,%,$@) BUILD_DIR=$(ECO_DIR) final_STAMP=$(eco_STAMP) final_KEY=$(eco_KEY)
+
+# The active window's region and its own paths on the sign-off's extracted wires, slow corner for
+# setup and fast for hold, each in a session of its own
+LOOP_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+loop_report:
+	@for check in setup:slow:SS hold:fast:FF; do \
+	   kind=$${check%%:*}; rest=$${check#*:}; corner=$${rest%%:*}; spef=$${rest#*:}; \
+	   if [ $$corner = slow ]; then libs="$(LAYOUT_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	   IN_DB=$(BUILD_DIR)/final.odb LOOP_LIB_FILES="$$libs" LOOP_SPEF=$(LOOP_SPEF_DIR)/$$spef.spef \
+	     LOOP_CELLS='u_checker/u_window/*' LOOP_CHECK=$$kind LOOP_REPORT=$(REPORT_DIR)/loop_$$kind.txt \
+	     $(PNR) scripts/loop_region.tcl > $(LOG_DIR)/loop_$$kind.log 2>&1 || { tail -5 $(LOG_DIR)/loop_$$kind.log; exit 1; }; \
+	   cat $(REPORT_DIR)/loop_$$kind.txt; \
+	 done
+.PHONY: loop_report
