@@ -101,6 +101,16 @@ hand.
      - 0
      - 28 952
      - `outline at freeze <outline-freeze.rst>`_
+   * - run8
+     - 0550ac9
+     - sign-off from a clean clone
+     - +29.0
+     - 0
+     - +7.3
+     - 1 track before detailed routing
+     - 0
+     - 28 133
+     - `hold closure <hold-closure.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_.
