@@ -173,7 +173,7 @@ signoff_floorplan:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
 signoff_clocks: clock_check
 
-.PHONY: place route checks equiv check image ci versions clean gds views clock_check signoff signoff_timing
+.PHONY: place route checks equiv equiv_netlist check image ci versions clean gds views clock_check signoff signoff_timing
 place: detail_place checks
 route: final
 
@@ -195,12 +195,16 @@ checks: $(if $(filter $(CHECK_DB),$(BUILD_DIR)/detail_place.odb),$(detail_place_
 
 # Equivalence of the placed netlist with the RTL. The checker refuses inputs in its working folder and paths
 # through a link, so it runs in the real folder with its inputs one level down.
+# equiv_netlist compares any database given as EQUIV_DB.
 EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_DB = $(BUILD_DIR)/detail_place.odb
 equiv: $(detail_place_STAMP)
+	@$(MAKE) --no-print-directory equiv_netlist
+equiv_netlist:
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
-	@echo "equiv: $(BUILD_DIR)/detail_place.odb"
-	@IN_DB=$(BUILD_DIR)/detail_place.odb NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
+	@echo "equiv: $(EQUIV_DB)"
+	@IN_DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
 	  $(PNR) $(FLOW_LIB)/equiv_netlist.tcl > $(LOG_DIR)/equiv_netlist.log 2>&1
 	@$(EQUIV_REFERENCE) $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
 	  > $(LOG_DIR)/equiv_reference.log 2>&1

@@ -4,8 +4,11 @@
 Both netlists are simulated on the same random values of their registers, macro outputs and
 inputs. A register, macro pin, clock gate enable or output whose input differs is changed. Its
 fan-in cone is copied from the new netlist, but every net whose values equal a net of the routed
-netlist (or its complement) is taken from there, so that only the new logic is copied. Gates of
-the routed netlist that are left without loads are removed.
+netlist (or its complement) is taken from there, so that only the new logic is copied. Where one
+net of the routed netlist puts many changed endpoints right (a shared condition, say), the new
+function drives that net's loads instead. Gates of the routed netlist that are left without loads
+are removed. The result is simulated again on other values, and the project's equivalence step
+proves it.
 """
 
 import argparse
@@ -20,7 +23,7 @@ from collections import defaultdict
 
 import numpy as np
 
-WORDS = 32
+WORDS = 128
 
 
 # Liberty: direction and function of each pin, and which cells hold state
@@ -413,6 +416,9 @@ def main():
     parser.add_argument('--depth', type=int, default=10, help='levels searched back from a changed endpoint')
     parser.add_argument('--candidates', type=int, default=150, help='patch points tried in each round')
     parser.add_argument('--least-care', type=int, default=64, help='patterns on which a patch point must matter')
+    parser.add_argument('--least-sampled', type=int, default=8,
+                        help='patterns on which a matched net must take each of its values')
+    parser.add_argument('--avoid', nargs='*', default=[], help='nets of the routed netlist never matched')
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -429,18 +435,25 @@ def main():
 
     # Uniform values would almost never give, say, four disjoint reMasks that cover a PRB, so every
     # word of patterns draws each register's bits with a density of its own, shared by its bits.
-    densities = np.array([0.5, 0.03, 0.97, 0.25, 0.75, 0.1, 0.9])
+    # The last choice keeps a bus small (bits 8 and up at 0), so that address decodes are met.
+    densities = np.array([0.5, 0.03, 0.97, 0.25, 0.75, 0.1, 0.9, 0.5])
+    small = len(densities) - 1
 
     def source(key, seed=arguments.seed, store=sources):
         if key not in store:
             register = re.sub(r'\[\d+\]|\$.*', '', key)
             choice = np.random.default_rng([seed, zlib.crc32(register.encode())]).integers(0, len(densities), WORDS)
             choice[0] = 0
+            density = densities[choice]
+            index = re.search(r'\[(\d+)\]', key)
+            if index and int(index.group(1)) >= 8:
+                density = np.where(choice == small, 0.0, density)
             draw = np.random.default_rng([seed, zlib.crc32(key.encode())])
-            bits = draw.random((WORDS, 64)) < densities[choice][:, None]
+            bits = draw.random((WORDS, 64)) < density[:, None]
             store[key] = np.packbits(bits, axis=1, bitorder='little').view(np.uint64).reshape(WORDS)
         return store[key]
 
+    avoided = set(arguments.avoid)
     original_cells = dict(routed_netlist.cells)
     routed = Design(routed_netlist, library, constants, source)
     changed = Design(changed_netlist, library, constants, source)
@@ -476,6 +489,31 @@ def main():
             sys.exit('no match in the routed netlist for %s/%s' % key)
         if not np.array_equal(targets[key], routed.value(routed_points[key])):
             changed_list.append(key)
+    # Nets after the new registers hold new functions. They are always copied, never matched by
+    # their values, since a rare condition can make such a net look like an old one.
+    new_logic = set()
+    stack = [net for cell in new_cells for pin, net in changed_netlist.cells[cell][1].items()
+             if changed.direction(changed_netlist.cells[cell][0], pin) == 'output']
+    while stack:
+        net = stack.pop()
+        if net in new_logic:
+            continue
+        new_logic.add(net)
+        for cell, pin in changed.loads.get(net, []):
+            if cell == 'port' or changed.is_state(changed_netlist.cells[cell][0]):
+                continue
+            master, pins = changed_netlist.cells[cell]
+            stack.extend(other for other_pin, other in pins.items() if changed.direction(master, other_pin) == 'output')
+
+    # Endpoints after the new registers can change where the random values never show it, so a
+    # patch point may feed them too, as long as it puts them right.
+    reached = set()
+    for cell in new_cells:
+        master, pins = changed_netlist.cells[cell]
+        for pin, net in pins.items():
+            if changed.direction(master, pin) == 'output':
+                _, ends = changed.fanout_gates(net)
+                reached.update(key for key in ends or () if key in routed_points and key[0] not in new_cells)
     for key in routed_points:
         if key[0] != 'port' and key[0] not in changed_netlist.cells and routed.netlist.cells[key[0]][0] in library:
             sys.exit('register %s of the routed netlist is gone from the changed one' % key[0])
@@ -527,8 +565,15 @@ def main():
                 mapped[net] = outputs[pin]
         add_cell(cell, master, outputs)
 
+    # A net that takes one of its values on a handful of patterns only (a rare address decode,
+    # say) can agree with another by chance, so it is copied rather than matched.
     def current_match(signature):
+        ones = int(np.unpackbits(signature.view(np.uint8)).sum())
+        if min(ones, WORDS * 64 - ones) < arguments.least_sampled:
+            return None
         for _, net in by_value.get(signature.tobytes(), []):
+            if net in avoided:
+                continue
             if np.array_equal(routed.value(net), signature):
                 return net
         return None
@@ -543,7 +588,7 @@ def main():
                 continue
             seen.add(current)
             signature = changed.value(current)
-            if signature.tobytes() in by_value or (~signature).tobytes() in by_value:
+            if current not in new_logic and (current_match(signature) or current_match(~signature)):
                 continue
             driver = changed.drivers.get(current)
             if driver is None or changed.is_state(changed_netlist.cells[driver[0]][0]):
@@ -568,12 +613,12 @@ def main():
                 stack.pop()
                 continue
             signature = changed.value(current)
-            match = current_match(signature)
+            match = None if current in new_logic else current_match(signature)
             if match:
                 mapped[current] = match
                 stack.pop()
                 continue
-            complement = current_match(~signature)
+            complement = None if current in new_logic else current_match(~signature)
             if complement:
                 mapped[current] = inverter(complement)
                 stack.pop()
@@ -614,8 +659,10 @@ def main():
     signatures = np.stack([changed.value(net) for net in changed_nets])
     patches = []
     remaining = set(changed_list)
-    changed_set = set(changed_list)
+    changed_set = set(changed_list) | reached
     while remaining:
+        if len(patches) > 2 * len(changed_set):
+            sys.exit('no patch found after %d patch points, %d endpoints left' % (len(patches), len(remaining)))
         reach = defaultdict(set)
         for key in remaining:
             frontier = {endpoint_net(key)}
@@ -628,7 +675,8 @@ def main():
                             not routed.is_state(routed.netlist.cells[driver[0]][0]):
                         following.update(input_net for _, input_net in routed.gate_inputs(driver[0]))
                 frontier = following
-        candidates = sorted(reach, key=lambda net: (-len(reach[net]), net))[:arguments.candidates]
+        candidates = sorted((net for net in reach if routed.drivers.get(net, ('',))[0] not in added),
+                            key=lambda net: (-len(reach[net]), net))[:arguments.candidates]
         best = None
         for net in candidates:
             if best and len(reach[net]) < best[0]:
@@ -641,19 +689,32 @@ def main():
             # rests on how well the random patterns sample it.
             if not ends or any(key not in changed_set for key in ends):
                 continue
-            outcome = []
-            for forced_value in (ZERO, ONE):
-                values = routed.forced(net, forced_value, order)
-                good = ONE.copy()
+            good = {}
+            for forced_value in (0, 1):
+                values = routed.forced(net, ONE if forced_value else ZERO, order)
                 for key in ends:
-                    target = targets.get(key, routed.value(endpoint_net(key)))
-                    good &= ~(values.get(endpoint_net(key), routed.value(endpoint_net(key))) ^ target)
-                outcome.append(good)
-            good_low, good_high = outcome
-            if np.any(~(good_low | good_high)):
+                    end_net = endpoint_net(key)
+                    target = targets.get(key, routed.value(end_net))
+                    good[key, forced_value] = ~(values.get(end_net, routed.value(end_net)) ^ target)
+
+            # Endpoints that the net's value alone puts right on every pattern are fixed here, and
+            # the rest are left to a patch point nearer to them. Every endpoint after the net is one
+            # that may change, so one that this point breaks is mended by a later one.
+            allowed_low = ONE.copy()
+            allowed_high = ONE.copy()
+            fixed = set()
+            for key in sorted(ends):
+                if key not in remaining:
+                    continue
+                low = allowed_low & good[key, 0]
+                high = allowed_high & good[key, 1]
+                if not np.any(~(low | high)):
+                    fixed.add(key)
+                    allowed_low, allowed_high = low, high
+            if not fixed:
                 continue
-            care = good_low ^ good_high
-            wanted = good_high & ~good_low
+            care = allowed_low ^ allowed_high
+            wanted = allowed_high & ~allowed_low
             # A match on a few patterns can be chance: the values must matter on many of them.
             if int(sum(bin(int(word)).count('1') for word in care)) < arguments.least_care:
                 continue
@@ -661,11 +722,22 @@ def main():
             complements = np.flatnonzero(~((signatures ^ ~wanted) & care).any(axis=1))
             choices = [(changed_nets[index], 0) for index in matches[:20]] + \
                       [(changed_nets[index], 1) for index in complements[:20]]
-            fixed = {key for key in ends if key in remaining}
-            for choice, inverted in choices:
-                cost = cone_cost(choice, set()) + inverted
-                if best is None or (len(fixed), -cost) > (best[0], best[1]):
-                    best = (len(fixed), -cost, net, choice, fixed, inverted)
+            if not choices:
+                continue
+            cost, choice, inverted = min((cone_cost(choice, set()) + inverted, choice, inverted)
+                                         for choice, inverted in choices)
+
+            # What the point gains: endpoints right on every pattern after it, less those before
+            signature = changed.value(choice)
+            values = routed.forced(net, ~signature if inverted else signature, order)
+            gain = 0
+            for key in ends:
+                end_net = endpoint_net(key)
+                before = np.array_equal(routed.value(end_net), targets[key])
+                after = np.array_equal(values.get(end_net, routed.value(end_net)), targets[key])
+                gain += int(after) - int(before)
+            if gain > 0 and (best is None or (gain, -cost) > (best[0], best[1])):
+                best = (gain, -cost, net, choice, fixed, inverted)
         if best is None:
             key = sorted(remaining)[0]
             best = (1, 0, endpoint_net(key), changed_points[key], {key}, 0)
@@ -693,7 +765,7 @@ def main():
         if order is None:
             routed.values.clear()
         patches.append((net, choice, target, sorted(fixed), len(added) + len(cells_out) - copied, moved))
-        remaining = {key for key in remaining
+        remaining = {key for key in changed_set
                      if not np.array_equal(routed.value(endpoint_net(key)), targets[key])}
         print('patch point %s <- %s: %d endpoints right, %d cells, %d left'
               % (net, choice, len(fixed), patches[-1][4], len(remaining)))
@@ -754,6 +826,14 @@ def main():
              if key not in patched_points
              or not np.array_equal(changed_check.value(net), patched_design.value(patched_points[key]))]
     if wrong:
+        false_matches = [(net, target) for net, target in sorted(mapped.items())
+                         if not np.array_equal(changed_check.value(net), patched_design.value(target))]
+        for net, target in false_matches:
+            print('net %s of the changed netlist differs from %s on other values' % (net, target))
+        # Nets matched by chance are barred and the search starts again.
+        if false_matches and len(avoided) < 200:
+            os.execv(sys.executable, [sys.executable] + sys.argv + ['--avoid'] +
+                     [target for _, target in false_matches])
         sys.exit('the patched netlist differs from the changed one at %d endpoints, first %s/%s'
                  % ((len(wrong),) + wrong[0]))
 
@@ -769,6 +849,7 @@ def main():
         handle.write('set eco_rewired {\n%s}\n' % ''.join('    {%s %s %s}\n' % tuple(tcl(x) for x in item) for item in rewired))
         handle.write('set eco_removed {\n%s}\n' % ''.join('    %s\n' % tcl(cell) for cell in removed))
     with open(arguments.report, 'w') as handle:
+        handle.write('endpoints after the new registers: %d\n' % len(reached))
         handle.write('changed endpoints: %d\n' % len(changed_list))
         for cell, pin in changed_list:
             handle.write('  %s/%s\n' % (cell, pin))

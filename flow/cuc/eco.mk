@@ -4,6 +4,14 @@ ECO_SOURCES = $(ECO_DIR)/src
 ECO_SYNTH = $(ECO_DIR)/synth.v
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_LOGS = $(ECO_DIR)/logs
+# copied gates drive at most this many loads; more get a buffer for each group of nearby loads
+ECO_MAX_FANOUT = 12
+export ECO_MAX_FANOUT
+
+# setup margin of the change's own repair, over the flow's estimate of its wires
+ECO_SETUP_MARGIN = 20
+export ECO_SETUP_MARGIN
+
 ECO_INPUTS = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco.mk scripts/eco_patch.py $(FLOW_LIB)/clock_tree.tcl \
     $(sort $(wildcard eco/*.patch)) tools/synth.tcl
 eco_KEY := $(call content_key,$(final_KEY) $(LAYOUT_VALUES) $(HOLD_BUFFERS) $(HOLD_SLACK_MARGIN),$(ECO_INPUTS))
@@ -33,6 +41,12 @@ $(eco_STAMP): $(final_STAMP) $(views_STAMP) | eco_synth
 	 echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/times.txt
 	@cat $(ECO_REPORTS)/eco_summary.txt
 	@touch $@
+
+# Equivalence of revision B's routed netlist with the changed RTL
+equiv_eco: $(eco_STAMP)
+	@$(MAKE) --no-print-directory equiv_netlist BUILD_DIR=$(ECO_DIR) EQUIV_DB=$(ECO_DIR)/final.odb \
+	  RTL_FILES="$$(echo $(ECO_SOURCES)/rtl/*.v)"
+.PHONY: equiv_eco
 
 # GDS and views of revision B, by the same rules as revision A's
 gds_eco views_eco: eco

@@ -360,6 +360,56 @@ puts "eco fanout buffers: $repaired"
 global_connect
 legalize $added
 
+# Setup repair of the change alone. Old cells are held, and so are the nets that no new cell
+# touches, so repair can only size new cells and buffer the nets that the change loads.
+set new_nets {}
+foreach inst $added {
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+            dict set new_nets [$pin getNet] 1
+        }
+    }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $new_nets $net] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair $inst 1
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 >> $reports/eco_timing.txt
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+# repair may have removed some of the fanout buffers
+set added [lmap inst $added {expr {[catch {$inst getName}] ? [continue] : $inst}}]
+set repair_buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair $inst]} {
+        lappend added $inst
+        incr repair_buffers
+    }
+}
+puts "eco repair buffers: $repair_buffers"
+global_connect
+legalize $added
+
 # Hold at the changed endpoints, mended with delay cells ahead of each pin that misses.
 estimate_parasitics -placement
 set endpoints {}
@@ -427,7 +477,7 @@ global_connect
 check_placement
 
 set report [open $reports/eco_summary.txt w]
-puts $report "cells added: [llength $added] (patch [llength $eco_flops] registers and [llength $eco_cells] gates, fanout buffers $repaired, hold $hold_cells)"
+puts $report "cells added: [llength $added] (patch [llength $eco_flops] registers and [llength $eco_cells] gates, fanout buffers $repaired, repair buffers $repair_buffers, hold $hold_cells)"
 puts $report "cells removed: $removed"
 puts $report "nets rerouted: $rerouted"
 foreach entry $joined {
@@ -439,5 +489,6 @@ close $report
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 >> $reports/eco_timing.txt
 report_worst_slack -min -digits 1 >> $reports/eco_timing.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/eco_timing.txt
 
 source $::env(FLOW_LIB)/save.tcl
