@@ -13,6 +13,8 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$::env(DESIGN)_$corner.spef
+# The extraction reaches timing only through a SPEF, so read it back before the model and reports.
+read_spef $views/$::env(DESIGN)_$corner.spef
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN_TOP) $views/$::env(DESIGN)_$corner.lib
 
 set reports $::env(REPORT_DIR)
