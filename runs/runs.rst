@@ -113,4 +113,5 @@ hand.
      - `hold closure <hold-closure.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
-<surviving-mutants.rst>`_.
+<surviving-mutants.rst>`_ and `timing views without wires
+<views-spef.rst>`_.
