@@ -122,6 +122,60 @@ it. The PRB is marked as received, so a second copy of it is a duplicate,
 it can replace the symbol of the same parity that the stream held, and the
 close of its symbol counts one PRB less as ``UP_MISSING``.
 
+Credits of kept PRBs
+~~~~~~~~~~~~~~~~~~~~
+
+A kept PRB that is written is a written PRB. It goes out on the east port
+only with a credit in hand and spends that credit, as every write does
+(Machakos-CUC ports and registers, East credits). Revision A drops the same
+PRB as ``UP_OVERLAP``, and a dropped PRB uses no credit. After the same
+traffic and the same grants, revision B with the bit set therefore holds
+fewer credits than revision A, by the written kept PRBs whose credits the
+memory has not yet granted back.
+
+Where credits run short, B waits for a credit where A does not. It can
+write later PRBs later than A, its delay line fills sooner, and it can hold
+``up_tready`` low where A takes the beat. Nothing is lost and nothing is
+reordered: B takes the same beats in the same order as A, and writes the
+PRBs that A writes in the same order and with the same contents, with its
+written kept PRBs among them, only later. A PRB that waits longer can meet
+the C-plane in another state when its header is accepted (a newer cutoff
+for its buffer, ``UP_SLOT``), as a PRB held back by credits can in revision
+A. That is a different outcome, not a lag, and the comparison below does
+not accept it.
+
+What the cycle comparison of the two revisions accepts as a consequence,
+and nothing more, is the following. Each revision's credits are counted at
+the port from the last core reset: one more in each cycle with
+``sm_credit`` high, up to 64, one less in each cycle with ``sm_valid``
+high, and none while ``sm_init`` is high.
+
+* The lag starts at the first cycle in which A writes a PRB and B does not
+  while B holds fewer credits than A. Before it, every difference must be
+  explained cycle by cycle as the other rules of this page give it.
+* From there on, the comparison is by transactions. A is driven with the
+  C-plane and U-plane beats that B took, each offered from the cycle in
+  which B's traffic first offered it and held until A takes it. A must take
+  every one of them in the same order, and no beat that B did not take. B
+  may take a beat later than A only if B holds fewer credits than A in the
+  cycle in which A takes it, and never earlier.
+* B's east writes without its extra ones must be A's, in the same order and
+  with the same ``sm_bank``, ``sm_row``, ``sm_beam``, ``sm_re_beam`` and
+  ``sm_data``. Each extra write of B is a written kept PRB of B's model with
+  that bank, row and the beam of every RE, matched once. B may make one of
+  A's writes later than A only if B holds fewer credits than A in the
+  cycle of A's write, and never earlier.
+* ``cp_tready``, ``up_tready``, ``sm_valid`` and the east port's data may
+  then differ in any cycle. ``sm_init`` and ``scan_out`` may not.
+* Register reads, ``ERR0``, ``ERR1``, ``IRQ_STATUS`` and ``ahb_irq`` keep
+  the rules of Counters and error capture, read by read as before the lag,
+  so the counters read at the end of a run differ only by the kept PRBs.
+
+Anything else is a difference, among them a write or a beat that B takes
+later while it holds as many credits as A or more, and a lag that starts
+in any other way. With the bit clear B is A, holds the same credits, and is
+compared cycle for cycle with no lag accepted.
+
 Register
 --------
 
