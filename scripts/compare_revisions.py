@@ -43,6 +43,10 @@ GRID_PRBS = 273
 SETTLE_CYCLES = 2000
 READ_CYCLES = 40
 
+# The fabric clock of both benches: first rising edge at 1.62 ns, then every 2.5 ns
+FABRIC_FIRST_PS = 1620
+FABRIC_PERIOD_PS = 2500
+
 
 @dataclass
 class Revision:
@@ -78,6 +82,8 @@ class Trace:
     complete: bool = False
     passed: bool = False
     failures: list = field(default_factory=list)
+    accepts: list = field(default_factory=list)
+    replay_notes: list = field(default_factory=list)
 
 
 @dataclass
@@ -237,6 +243,8 @@ def read_trace(log):
                 trace.address.append((int(words[2]), int(words[3]), words[4], int(words[5], 16)))
             elif kind == "I":
                 trace.inputs.append(" ".join(words[2:]))
+            elif kind == "B":
+                trace.accepts.append((int(words[2]), int(words[3]), int(words[4])))
             elif kind == "E":
                 trace.core_edges = int(words[2])
                 trace.fabric_edges = int(words[3])
@@ -248,6 +256,8 @@ def read_trace(log):
                                    words[5], words[6:18], core_edge))
         elif line.startswith("BENCH FAIL"):
             trace.failures.append(line)
+        elif line.startswith(("REPLAY ACCEPTED", "REPLAY TAKEN-WITHDRAWN", "REPLAY FAIL")):
+            trace.replay_notes.append(line.strip())
         elif line.strip() == "BENCH PASS":
             trace.passed = True
     trace.passed = trace.passed and not trace.failures
@@ -460,12 +470,19 @@ class Explainer:
         return ""
 
     def run(self, comparison):
-        phases = self.revised.address
+        self.explain_core(comparison)
+        self.explain_fabric(comparison)
+        return self.missing()
+
+    def explain_core(self, comparison, until=None):
         previous = None
         for segment in comparison.segments:
-            if segment.domain == "core":
+            if segment.domain == "core" and (until is None or segment.start < until):
                 segment.reason = self.core(segment, previous)
                 previous = segment
+
+    def explain_fabric(self, comparison):
+        phases = self.revised.address
         # hrdata holds the last read, so a difference may run on past later address phases
         previous = None
         for segment in (s for s in comparison.segments if s.domain == "fabric"):
@@ -475,6 +492,8 @@ class Explainer:
                             and segment.second.get(name) == previous.second.get(name) for name in segment.fields))
             segment.reason = previous.reason if held else self.fabric(segment, phases)
             previous = segment
+
+    def missing(self):
         for kept in self.kept:
             if kept.shown or not kept.certain:
                 continue
@@ -539,6 +558,274 @@ def override_seen(trace):
     return False
 
 
+# A lag for want of a credit (Machakos-CUC late change, Credits of kept PRBs)
+#
+# A kept PRB that B writes spends a credit that A, which drops it, keeps. Where credits are
+# short, B can then write later PRBs later than A and hold off up_tready earlier, and the
+# stimulus recorded with B's handshakes no longer fits A. From the first cycle in which A
+# writes and B does not while B holds fewer credits at the port than A, the run is compared
+# by transactions: A is replayed again with each stream beat offered until A accepts it, and
+# every beat and every east write must then be the same in both, in the same order, with B
+# never earlier than A and only later where B holds fewer credits than A at A's cycle, and
+# B's only extra writes are kept PRBs of its model.
+
+STREAM_CHANNELS = ("C", "U")
+
+
+@dataclass
+class Beat:
+    channel: int
+    offer: int
+    data: str
+    user: str
+    last: str
+    withdraw: int = -1
+    accept: int = -1
+
+
+def core_values_at(trace):
+    """The core output values in force at each edge, as an iterator over the edges."""
+    entries = trace.core
+    index = 0
+    values = None
+    for edge in range(trace.core_edges):
+        while index < len(entries) and entries[index][0] <= edge:
+            values = entries[index][1]
+            index += 1
+        yield edge, values
+
+
+def stream_beats(trace, period_ns):
+    """The beats that B's run offered on cp and up, each with the edge at which it was first
+    offered and the edge at which it was accepted or, if the run took it back, withdrawn."""
+    half_ps = round(period_ns * 500)
+    changes = []
+    for line in trace.inputs:
+        words = line.split()
+        if words[1] == "S":
+            changes.append((int(words[0]), (words[2], words[3], "0", "0"), (words[4], words[5], words[6], words[7])))
+    beats = ([], [])
+    open_beats = [None, None]
+    change = 0
+    sampled = (("0", "0", "0", "0"), ("0", "0", "0", "0"))
+    for edge, values in core_values_at(trace):
+        while change < len(changes) and changes[change][0] < half_ps * (2 * edge + 1):
+            sampled = changes[change][1:]
+            change += 1
+        for channel in (0, 1):
+            valid, data, user, last = sampled[channel]
+            ready = values is not None and values[channel] == "1"
+            beat = open_beats[channel]
+            if beat is not None and (valid != "1" or (data, user, last) != (beat.data, beat.user, beat.last)):
+                beat.withdraw = edge
+                beats[channel].append(beat)
+                beat = None
+            if valid == "1":
+                if beat is None:
+                    beat = Beat(channel, edge, data, user, last)
+                if ready:
+                    beat.accept = edge
+                    beats[channel].append(beat)
+                    beat = None
+            open_beats[channel] = beat
+    for channel in (0, 1):
+        if open_beats[channel] is not None:
+            open_beats[channel].withdraw = trace.core_edges
+            beats[channel].append(open_beats[channel])
+    return beats
+
+
+def beats_file(beats, path):
+    lines = []
+    for channel in (0, 1):
+        for beat in beats[channel]:
+            withdraw = beat.withdraw if beat.accept < 0 else -1
+            lines.append(f"{STREAM_CHANNELS[channel]} {beat.offer} {withdraw} {beat.data} {beat.user} {beat.last}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def east_writes(trace, start):
+    """Every east write at or after the edge start: (edge, bank, row, beam, re_beam, data)."""
+    writes = []
+    entries = trace.core
+    for index, (edge, values) in enumerate(entries):
+        stop = entries[index + 1][0] if index + 1 < len(entries) else trace.core_edges
+        if values[2] == "1" and values[3] == "0":
+            for write_edge in range(max(edge, start), stop):
+                writes.append((write_edge, values[4], values[5], values[6], values[7], values[9]))
+    return writes
+
+
+def write_values(write):
+    return dict(zip(("sm_bank", "sm_row", "sm_beam", "sm_re_beam", "sm_data"), write[1:]))
+
+
+def describe_write(write):
+    return f"core cycle {write[0]} bank {write[1]} row {write[2]}"
+
+
+def lag_start(comparison, reference_credits, revised_credits):
+    """The edge of the first unexplained core difference if it is a write of A that B does not
+    make in that cycle while B holds fewer credits at the port than A, else None."""
+    core = [segment for segment in comparison.segments if segment.domain == "core" and not segment.reason]
+    if not core:
+        return None
+    segment = core[0]
+    if set(segment.fields) - EAST_DATA - {"sm_valid"}:
+        return None
+    if segment.first.get("sm_valid") != "1" or segment.second.get("sm_valid") != "0":
+        return None
+    if revised_credits[segment.start] >= reference_credits[segment.start]:
+        return None
+    return segment.start
+
+
+@dataclass
+class LagResult:
+    start: int
+    problems: list = field(default_factory=list)
+    matched: int = 0
+    extra: int = 0
+    later_writes: int = 0
+    later_beats: int = 0
+    beats: int = 0
+    most_behind: int = 0
+
+
+def lag_check(start, reference, revised, beats, kept, reference_credits, revised_credits):
+    """The transaction-level comparison of a run from the edge start, where B fell behind."""
+    result = LagResult(start)
+    problems = result.problems
+
+    # every beat that B took, A took too, in the same order, never later, and where earlier
+    # only while B held fewer credits than A
+    taken = {}
+    for edge, channel, index in reference.accepts:
+        taken[(channel, index)] = edge
+    for note in reference.replay_notes:
+        if not note.startswith("REPLAY ACCEPTED"):
+            problems.append(f"A's valid/ready replay: {note}")
+    for channel in (0, 1):
+        for index, beat in enumerate(beats[channel]):
+            edge = taken.get((channel, index))
+            if beat.accept < 0:
+                if edge is not None:
+                    problems.append(f"A took beat {index} of {STREAM_CHANNELS[channel]} at core cycle {edge}, "
+                                    f"which B's run withdrew")
+                continue
+            if beat.accept < start:
+                if edge != beat.accept:
+                    problems.append(f"beat {index} of {STREAM_CHANNELS[channel]} taken at core cycle {edge} by A "
+                                    f"and {beat.accept} by B, before the lag")
+                continue
+            result.beats += 1
+            if edge is None:
+                problems.append(f"A never took beat {index} of {STREAM_CHANNELS[channel]}, which B took at core "
+                                f"cycle {beat.accept}")
+            elif edge > beat.accept:
+                problems.append(f"A took beat {index} of {STREAM_CHANNELS[channel]} at core cycle {edge}, after B "
+                                f"at {beat.accept}")
+            elif edge < beat.accept:
+                result.later_beats += 1
+                result.most_behind = max(result.most_behind, beat.accept - edge)
+                if revised_credits[edge] >= reference_credits[edge]:
+                    problems.append(f"B took beat {index} of {STREAM_CHANNELS[channel]} at core cycle "
+                                    f"{beat.accept}, later than A at {edge}, while holding "
+                                    f"{revised_credits[edge]} credits against A's {reference_credits[edge]}")
+
+    # A's east writes are B's without its extra ones, each extra a kept PRB
+    ours = east_writes(reference, start)
+    theirs = east_writes(revised, start)
+    position = 0
+    for write in theirs:
+        if position < len(ours) and ours[position][1:] == write[1:]:
+            first = ours[position]
+            position += 1
+            result.matched += 1
+            if write[0] < first[0]:
+                problems.append(f"B writes earlier than A: {describe_write(write)}, A at core cycle {first[0]}")
+            elif write[0] > first[0]:
+                result.later_writes += 1
+                result.most_behind = max(result.most_behind, write[0] - first[0])
+                if revised_credits[first[0]] >= reference_credits[first[0]]:
+                    problems.append(f"B writes later than A without fewer credits: {describe_write(write)}, A at "
+                                    f"core cycle {first[0]}, credits there A {reference_credits[first[0]]}, "
+                                    f"B {revised_credits[first[0]]}")
+            continue
+        values = write_values(write)
+        match = next((item for item in kept if item.certain and not item.shown and write_matches(item, values)), None)
+        if match is not None:
+            match.shown = f"east write at core cycle {write[0]}, after the lag"
+            result.extra += 1
+            continue
+        if position < len(ours):
+            fields = [name for name, a, b in zip(("bank", "row", "beam", "re_beam", "data"), ours[position][1:],
+                                                  write[1:]) if a != b]
+            expected = f"A's next write, at {describe_write(ours[position])}, differs in {', '.join(fields)}"
+        else:
+            expected = "A has no write left"
+        problems.append(f"B's east write at {describe_write(write)} is not a kept PRB and {expected}")
+        break
+    else:
+        if position < len(ours):
+            problems.append(f"A's east write at {describe_write(ours[position])} and {len(ours) - position - 1} "
+                            f"more have no counterpart in B")
+    return result
+
+
+def lag_reasons(comparison, start, lag):
+    """Reasons of the core differences from the lag on: only the handshakes and the east port
+    may differ there, and only if the transaction-level comparison found nothing."""
+    for segment in comparison.segments:
+        if segment.domain != "core" or segment.start < start:
+            continue
+        if set(segment.fields) - EAST_DATA - {"sm_valid", "cp_tready", "up_tready"} or lag.problems:
+            segment.reason = ""
+        else:
+            segment.reason = "B behind A for want of a credit, same transactions"
+
+
+def same_before(first, second, edge, period_ns):
+    """The two traces are equal in every core cycle before edge and every fabric cycle that
+    ends before it."""
+    comparison = compare_traces(first, second)
+    limit_ps = round(period_ns * 500) * (2 * edge + 1)
+    for segment in comparison.segments:
+        if segment.domain == "core" and segment.start < edge:
+            return False
+        if segment.domain == "fabric" and FABRIC_FIRST_PS + FABRIC_PERIOD_PS * segment.start < limit_ps:
+            return False
+    first_phases = [phase for phase in first.address if phase[1] < edge]
+    second_phases = [phase for phase in second.address if phase[1] < edge]
+    return first_phases == second_phases
+
+
+def alter_write(trace, revised, start, kind):
+    """A bad input for the lag check: one east write of A's valid/ready replay in the lagging
+    part, made in a cycle in which B makes none, dropped or with sm_data bit 0 inverted.
+    Returns the write that was changed."""
+    idle = {edge for edge, values in core_values_at(revised) if edge >= start and values[2] == "0"}
+    writes = [write for write in east_writes(trace, start) if write[0] in idle]
+    if not writes:
+        return None
+    target = writes[len(writes) // 2]
+    edge = target[0]
+    entries = trace.core
+    index = max(i for i, (entry_edge, _) in enumerate(entries) if entry_edge <= edge)
+    values = list(entries[index][1])
+    if kind == "drop":
+        values[2] = "0"
+    else:
+        values[9] = values[9][:-1] + format(int(values[9][-1], 16) ^ 1, "x")
+    changed = [(edge, tuple(values))]
+    following = entries[index + 1][0] if index + 1 < len(entries) else trace.core_edges
+    if following > edge + 1:
+        changed.append((edge + 1, entries[index][1]))
+    keep = entries[:index] if entries[index][0] == edge else entries[:index + 1]
+    trace.core = keep + changed + entries[index + 1:]
+    return target
+
+
 # Main
 
 def stimulus_file(trace, path):
@@ -550,7 +837,7 @@ def check_trace(label, trace, job):
     if not trace.complete:
         return [f"{label} trace incomplete (exit {job.code}), see {job.log}"]
     if job.top == REPLAY_TOP:
-        return []
+        return [f"{label}: {note}, see {job.log}" for note in trace.replay_notes if note.startswith("REPLAY FAIL")]
     if not trace.passed:
         return [f"{label} bench did not pass, see {job.log}"]
     return []
@@ -576,6 +863,9 @@ def main():
     parser.add_argument("--override", action="store_true", help="also compare with the beam override bit set")
     parser.add_argument("--runs", nargs="*", help="run names to compare, default all")
     parser.add_argument("--show", type=int, default=5, help="differences printed for each run")
+    parser.add_argument("--lag-fault", choices=["drop", "alter"],
+                        help="bad input for the lag check: in each run compared by transactions, drop one east write "
+                             "of A's valid/ready replay in the lagging part, or invert its sm_data bit 0")
     arguments = parser.parse_args()
 
     # The simulator starts threads of its own beside each run, so the whole comparison
@@ -623,22 +913,33 @@ def main():
                                 work / revised.name / f"{name}.override.log"))
     run_jobs(clear_jobs + set_jobs, arguments.simulator, arguments.jobs, work)
 
-    # both revisions driven with the stimulus of each run with the bit set
+    # both revisions driven with the stimulus of each run with the bit set, once by time and
+    # once with the stream beats offered by valid/ready
     replay_jobs = []
+    handshake_jobs = []
     set_traces = []
+    set_beats = []
     for job in set_jobs:
         trace = read_trace(job.log)
         set_traces.append(trace)
         stimulus = job.log.with_suffix(".stimulus")
         stimulus_file(trace, stimulus)
+        beats = stream_beats(trace, period)
+        set_beats.append(beats)
+        beat_path = job.log.with_suffix(".beats")
+        beats_file(beats, beat_path)
         for revision in (reference, revised):
             replay_jobs.append(Job(revision, REPLAY_TOP, bench_sources(revision, REPLAY_FILES),
                                    [f"+stimulus={stimulus}", "+trace", f"+period_ns={period}"],
                                    work / revision.name / job.log.name.replace(".override.log", ".replay.log")))
+            handshake_jobs.append(Job(revision, REPLAY_TOP, bench_sources(revision, REPLAY_FILES),
+                                      [f"+stimulus={stimulus}", f"+beats={beat_path}", "+trace",
+                                       f"+period_ns={period}"],
+                                      work / revision.name / job.log.name.replace(".override.log", ".handshake.log")))
     if replay_jobs:
-        run_jobs(replay_jobs, arguments.simulator, arguments.jobs, work)
+        run_jobs(replay_jobs + handshake_jobs, arguments.simulator, arguments.jobs, work)
     simulated = time.time() - start
-    count = len(clear_jobs) + len(set_jobs) + len(replay_jobs)
+    count = len(clear_jobs) + len(set_jobs) + len(replay_jobs) + len(handshake_jobs)
     print(f"compare: {count} simulations in {simulated:.0f} s, {arguments.jobs} side by side ({arguments.simulator})")
 
     failed = 0
@@ -690,12 +991,69 @@ def main():
             if recorded.complete and not override_seen(recorded):
                 problems.append("B never read back IRQ_ENABLE with bit 16 set, so the bit was not set")
 
+            # So must the valid/ready replay, where B takes every beat as it did in its run.
+            beats = set_beats[index]
+            first_handshake = read_trace(handshake_jobs[2 * index].log)
+            second_handshake = read_trace(handshake_jobs[2 * index + 1].log)
+            problems += (check_trace("A valid/ready replay", first_handshake, handshake_jobs[2 * index])
+                         + check_trace("B valid/ready replay", second_handshake, handshake_jobs[2 * index + 1]))
+            fidelity = compare_traces(second_handshake, recorded)
+            if fidelity.total():
+                problems.append(f"valid/ready replay of B differs from its recorded run in {fidelity.total()} cycles")
+            taken = sorted((edge, channel, position) for channel in (0, 1)
+                           for position, beat in enumerate(beats[channel]) if beat.accept >= 0
+                           for edge in (beat.accept,))
+            if sorted(second_handshake.accepts) != taken:
+                problems.append("valid/ready replay of B took other beats than its recorded run")
+
             comparison = compare_traces(first, recorded)
             if comparison.length_differs or comparison.address_differs:
                 problems.append("replay of A differs in length or AHB address phases")
             recorded.kept.sort(key=lambda kept: kept.edge)
             missing = Explainer(recorded).run(comparison)
             unexplained = [segment for segment in comparison.segments if not segment.reason]
+            diagnosis = first_unexplained(comparison, first, recorded, period)
+
+            # B behind A for want of a credit: compared by transactions from there on
+            revised_credits = port_credits(recorded, recorded.inputs, period)
+            lag_edge = lag_start(comparison, port_credits(first, recorded.inputs, period), revised_credits)
+            lag = None
+            changed = None
+            if lag_edge is None:
+                if compare_traces(first_handshake, first).total():
+                    problems.append("valid/ready replay of A differs from its timed replay, with no lag")
+            else:
+                if not same_before(first_handshake, first, lag_edge, period):
+                    problems.append(f"valid/ready replay of A differs from its timed replay before the lag at "
+                                    f"core cycle {lag_edge}")
+                if arguments.lag_fault:
+                    changed = alter_write(first_handshake, recorded, lag_edge, arguments.lag_fault)
+                for kept in recorded.kept:
+                    kept.shown = ""
+                comparison = compare_traces(first_handshake, recorded)
+                if comparison.length_differs or comparison.address_differs:
+                    problems.append("valid/ready replay of A differs in length or AHB address phases")
+                explainer = Explainer(recorded)
+                explainer.explain_core(comparison, until=lag_edge)
+                reference_credits = port_credits(first_handshake, recorded.inputs, period)
+                lag = lag_check(lag_edge, first_handshake, recorded, beats, recorded.kept, reference_credits,
+                                revised_credits)
+                lag_reasons(comparison, lag_edge, lag)
+                explainer.explain_fabric(comparison)
+                missing = explainer.missing()
+                unexplained = [segment for segment in comparison.segments if not segment.reason]
+                diagnosis = ""
+                text = (f"lag from core cycle {lag_edge}, credits at the port A {reference_credits[lag_edge]}, "
+                        f"B {revised_credits[lag_edge]}: compared by transactions from there, {lag.beats} beats "
+                        f"({lag.later_beats} taken later by B), {lag.matched} east writes of both "
+                        f"({lag.later_writes} later in B), {lag.extra} kept PRBs written by B alone, B at most "
+                        f"{lag.most_behind} cycles behind")
+                if changed is not None:
+                    text += f"; bad input: A's east write at {describe_write(changed)} {arguments.lag_fault}"
+                problems.append(text)
+                problems += [f"lag check: {problem}" for problem in lag.problems[:arguments.show]]
+                if len(lag.problems) > arguments.show:
+                    problems.append(f"lag check: ... {len(lag.problems) - arguments.show} more")
             for kept in missing[:arguments.show]:
                 problems.append(f"kept PRB {kept.stream}/{kept.slot}/{kept.symbol}/{kept.prb} ({kept.outcome}) "
                                 f"shows no difference")
@@ -703,12 +1061,13 @@ def main():
                 problems.append(f"... {len(missing) - arguments.show} more kept PRBs show no difference")
             certain = [kept for kept in recorded.kept if kept.certain]
             written = [kept for kept in certain if kept.outcome == "written"]
-            result = "explained" if not unexplained and not problems else "FAILED"
+            result = ("explained" if not unexplained and not missing and (lag is None or not lag.problems)
+                      and not [problem for problem in problems if not problem.startswith("lag from")]
+                      else "FAILED")
             failed += result != "explained"
             print(f"{name:<22} {comparison.core_cycles:>12} {comparison.fabric_cycles:>14} "
                   f"{comparison.differing_cycles('core'):>10} {comparison.differing_cycles('fabric'):>12} "
                   f"{len(certain):>6} {len(written):>8} {len(unexplained):>12}  {result}")
-            diagnosis = first_unexplained(comparison, first, recorded, period)
             if diagnosis:
                 problems.append(diagnosis)
             for problem in problems:
@@ -732,6 +1091,11 @@ def main():
                             "kept_lost_in_reset": sum(1 for kept in certain if kept.shown.startswith("lost")),
                             "kept_not_shown": len(missing),
                             "unexplained": len(unexplained), "reasons": reasons, "problems": problems,
+                            "lag": None if lag is None else {
+                                "start": lag.start, "beats": lag.beats, "later_beats": lag.later_beats,
+                                "writes": lag.matched, "later_writes": lag.later_writes, "extra": lag.extra,
+                                "most_behind": lag.most_behind, "problems": lag.problems,
+                                "bad_input": None if changed is None else list(changed[:3])},
                             "result": result})
 
     (work / "summary.json").write_text(json.dumps({"simulator": arguments.simulator, "fault": arguments.fault,
@@ -739,6 +1103,13 @@ def main():
                                                    "seconds": round(time.time() - start), "runs": summary},
                                                   indent=1) + "\n")
     print(f"\ncompare: {len(summary) - failed} of {len(summary)} comparisons passed in {time.time() - start:.0f} s")
+    if arguments.lag_fault:
+        # The bad input must be placed in a lagging part and rejected there by the lag check.
+        placed = [run for run in summary if run.get("lag") and run["lag"]["bad_input"]]
+        rejected = [run for run in placed if run["lag"]["problems"] and run["result"] != "explained"]
+        print(f"compare: bad input ({arguments.lag_fault}) placed in {len(placed)} runs with a lag, rejected by the "
+              f"lag check in {len(rejected)}")
+        return 0 if placed and len(rejected) == len(placed) else 1
     return 1 if failed else 0
 
 
