@@ -358,15 +358,21 @@ eco_patches:
 # by side: first with the beam override bit clear, then with it set, where each difference must come
 # from a PRB that B's model lists as kept. compare_fault runs the same against a copy of B with one
 # output bit inverted once, and must fail. COMPARE_REVISED=. compares A with itself.
+# compare_lag_fault gives the lag check of random +seed=2 (doc/eco.rst, Credits of kept PRBs) two bad
+# inputs, one east write of A in the lagging part dropped, then altered, and passes only if the lag
+# check rejects both.
 COMPARE_SIMULATOR ?= sim
 COMPARE_REVISED ?= $(ECO_DIR)/src
 COMPARE_DIR = build/compare_$(COMPARE_SIMULATOR)
 COMPARE = python3 scripts/compare_revisions.py --jobs $(THREADS) --simulator $(COMPARE_SIMULATOR) \
   --reference . --revised $(COMPARE_REVISED) --override
-.PHONY: compare compare_fault
+.PHONY: compare compare_fault compare_lag_fault
 compare: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)
 compare_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_fault --fault
+compare_lag_fault: eco_sources
+	$(COMPARE) --work $(COMPARE_DIR)_lag_drop --runs test=random,seed=2 --lag-fault drop
+	$(COMPARE) --work $(COMPARE_DIR)_lag_alter --runs test=random,seed=2 --lag-fault alter
 
 include $(BLOCK_DIR)/eco.mk
