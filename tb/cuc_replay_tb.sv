@@ -135,11 +135,12 @@ module cuc_replay_tb;
       if (file == 0) begin
         $display("REPLAY FAIL: cannot read %s", path);
         $finish;
+      end else begin
+        while ($fscanf(file, "%s %d %d %h %h %b", channel, beat.offer, beat.withdraw, beat.data, beat.user,
+                       beat.last) == 6)
+          beats[channel == "U"].push_back(beat);
+        $fclose(file);
       end
-      while ($fscanf(file, "%s %d %d %h %h %b", channel, beat.offer, beat.withdraw, beat.data, beat.user,
-                     beat.last) == 6)
-        beats[channel == "U"].push_back(beat);
-      $fclose(file);
       $display("REPLAY BEATS %0d %0d", beats[0].size(), beats[1].size());
       cp_tvalid = 1'b0;
       cp_tdata = '0;
@@ -214,6 +215,7 @@ module cuc_replay_tb;
     string  group;
     int     file;
     int     fields;
+    int     ended;
     longint time_ps;
     logic         core_reset;
     logic         fab_reset;
@@ -241,7 +243,9 @@ module cuc_replay_tb;
       $finish;
     end
 
-    while ($fscanf(file, "%d %s", time_ps, group) == 2) begin
+    // Verilator goes on past $finish to the end of the time step, so the loop stops by itself.
+    ended = 0;
+    while (ended == 0 && $fscanf(file, "%d %s", time_ps, group) == 2) begin
       if (group != "E") time_ps = time_ps + 1;
       if (real'(time_ps) / 1000.0 > $realtime) #(real'(time_ps) / 1000.0 - $realtime);
       case (group)
@@ -276,15 +280,15 @@ module cuc_replay_tb;
         end
         "E": begin
           $display("REPLAY END");
-          $finish;
+          ended = 1;
         end
         default: begin
           $display("REPLAY FAIL: unknown group %s at %0d ps", group, time_ps);
-          $finish;
+          ended = 2;
         end
       endcase
     end
-    $display("REPLAY FAIL: stimulus ended without an end line");
+    if (ended == 0) $display("REPLAY FAIL: stimulus ended without an end line");
     $finish;
   end
 
