@@ -2,6 +2,7 @@
 """Cycle-by-cycle comparison of two revisions of cuc_top over every bench run."""
 
 import argparse
+import copy
 import json
 import os
 import re
@@ -656,6 +657,22 @@ def east_writes(trace, start):
     return writes
 
 
+def east_not_held(trace, start):
+    """Cycles from start in which the east port shows neither a write nor the values of its
+    last write (or of its reset), which its registers hold in both revisions."""
+    cycles = []
+    last = None
+    entries = trace.core
+    for index, (edge, values) in enumerate(entries):
+        east = (values[4], values[5], values[6], values[7], values[9])
+        stop = entries[index + 1][0] if index + 1 < len(entries) else trace.core_edges
+        if values[2] == "1" or values[3] == "1":
+            last = east
+        elif last is not None and east != last and stop > start:
+            cycles.append(max(edge, start))
+    return cycles
+
+
 def write_values(write):
     return dict(zip(("sm_bank", "sm_row", "sm_beam", "sm_re_beam", "sm_data"), write[1:]))
 
@@ -733,6 +750,13 @@ def lag_check(start, reference, revised, beats, kept, reference_credits, revised
                                     f"{beat.accept}, later than A at {edge}, while holding "
                                     f"{revised_credits[edge]} credits against A's {reference_credits[edge]}")
 
+    # in a cycle without a write, each east port holds its last write, as before the lag
+    for label, trace in (("A", reference), ("B", revised)):
+        cycles = east_not_held(trace, start)
+        if cycles:
+            problems.append(f"{label}'s east port changes without a write at core cycle {cycles[0]}"
+                            f"{f' and {len(cycles) - 1} more' if len(cycles) > 1 else ''}")
+
     # A's east writes are B's without its extra ones, each extra a kept PRB
     ours = east_writes(reference, start)
     theirs = east_writes(revised, start)
@@ -800,29 +824,50 @@ def same_before(first, second, edge, period_ns):
     return first_phases == second_phases
 
 
+def split_core(entries, edge):
+    """The core trace with an entry starting at edge, for a change from there."""
+    index = max((i for i, (entry_edge, _) in enumerate(entries) if entry_edge <= edge), default=None)
+    if index is None or entries[index][0] == edge:
+        return list(entries)
+    return entries[:index + 1] + [(edge, entries[index][1])] + entries[index + 1:]
+
+
 def alter_write(trace, revised, start, kind):
-    """A bad input for the lag check: one east write of A's valid/ready replay in the lagging
-    part, made in a cycle in which B makes none, dropped or with sm_data bit 0 inverted.
-    Returns the write that was changed."""
-    idle = {edge for edge, values in core_values_at(revised) if edge >= start and values[2] == "0"}
-    writes = [write for write in east_writes(trace, start) if write[0] in idle]
+    """A bad input for the lag check, in A's valid/ready replay in the lagging part: one east
+    write made in a cycle in which B makes none dropped (drop) or with sm_data bit 0 inverted
+    (alter), or sm_data bit 0 inverted in a cycle without a write (idle, the fault of
+    compare_fault). Returns the write or the cycle's values that were changed."""
+    if kind == "idle":
+        writes = [(edge,) + (values[4], values[5]) for edge, values in core_values_at(trace)
+                  if edge >= start and values[2] == "0" and values[3] == "0"]
+    else:
+        idle = {edge for edge, values in core_values_at(revised) if edge >= start and values[2] == "0"}
+        writes = [write for write in east_writes(trace, start) if write[0] in idle]
     if not writes:
         return None
     target = writes[len(writes) // 2]
     edge = target[0]
-    entries = trace.core
-    index = max(i for i, (entry_edge, _) in enumerate(entries) if entry_edge <= edge)
+    entries = split_core(split_core(trace.core, edge), edge + 1)
+    index = next(i for i, (entry_edge, _) in enumerate(entries) if entry_edge == edge)
     values = list(entries[index][1])
     if kind == "drop":
+        # no write: the port shows the write before it
+        held = entries[index - 1][1] if index else values
         values[2] = "0"
+        for position in (4, 5, 6, 7, 9):
+            values[position] = held[position]
     else:
         values[9] = values[9][:-1] + format(int(values[9][-1], 16) ^ 1, "x")
-    changed = [(edge, tuple(values))]
-    following = entries[index + 1][0] if index + 1 < len(entries) else trace.core_edges
-    if following > edge + 1:
-        changed.append((edge + 1, entries[index][1]))
-    keep = entries[:index] if entries[index][0] == edge else entries[:index + 1]
-    trace.core = keep + changed + entries[index + 1:]
+    entries[index] = (edge, tuple(values))
+    # a changed write is held by the port up to the next write, as its registers would hold it
+    for later in range(index + 1, len(entries)) if kind != "idle" else ():
+        following = list(entries[later][1])
+        if following[2] == "1" or following[3] == "1":
+            break
+        for position in (4, 5, 6, 7, 9):
+            following[position] = values[position]
+        entries[later] = (entries[later][0], tuple(following))
+    trace.core = entries
     return target
 
 
@@ -863,9 +908,11 @@ def main():
     parser.add_argument("--override", action="store_true", help="also compare with the beam override bit set")
     parser.add_argument("--runs", nargs="*", help="run names to compare, default all")
     parser.add_argument("--show", type=int, default=5, help="differences printed for each run")
-    parser.add_argument("--lag-fault", choices=["drop", "alter"],
+    parser.add_argument("--lag-fault", choices=["drop", "alter", "idle", "unlisted"],
                         help="bad input for the lag check: in each run compared by transactions, drop one east write "
-                             "of A's valid/ready replay in the lagging part, or invert its sm_data bit 0")
+                             "of A's valid/ready replay in the lagging part, invert its sm_data bit 0, invert "
+                             "sm_data bit 0 in one cycle without a write, or take one kept PRB that B writes there "
+                             "off B's kept list")
     arguments = parser.parse_args()
 
     # The simulator starts threads of its own beside each run, so the whole comparison
@@ -1026,16 +1073,28 @@ def main():
                 if not same_before(first_handshake, first, lag_edge, period):
                     problems.append(f"valid/ready replay of A differs from its timed replay before the lag at "
                                     f"core cycle {lag_edge}")
-                if arguments.lag_fault:
-                    changed = alter_write(first_handshake, recorded, lag_edge, arguments.lag_fault)
+                reference_credits = port_credits(first_handshake, recorded.inputs, period)
                 for kept in recorded.kept:
                     kept.shown = ""
+                if arguments.lag_fault == "unlisted":
+                    probe = copy.deepcopy(recorded.kept)
+                    lag_check(lag_edge, first_handshake, recorded, beats, probe, reference_credits, revised_credits)
+                    extras = [kept for kept in probe if kept.shown.endswith("after the lag")]
+                    if extras:
+                        victim = extras[len(extras) // 2]
+                        recorded.kept = [kept for kept in recorded.kept
+                                         if (kept.stream, kept.slot, kept.symbol, kept.prb, kept.edge)
+                                         != (victim.stream, victim.slot, victim.symbol, victim.prb, victim.edge)]
+                        cycle = int(victim.shown.split()[5].rstrip(","))
+                        changed = (cycle, victim.stream, f"kept PRB {victim.stream}/{victim.slot}/{victim.symbol}/"
+                                                         f"{victim.prb} taken off the kept list")
+                elif arguments.lag_fault:
+                    changed = alter_write(first_handshake, recorded, lag_edge, arguments.lag_fault)
                 comparison = compare_traces(first_handshake, recorded)
                 if comparison.length_differs or comparison.address_differs:
                     problems.append("valid/ready replay of A differs in length or AHB address phases")
                 explainer = Explainer(recorded)
                 explainer.explain_core(comparison, until=lag_edge)
-                reference_credits = port_credits(first_handshake, recorded.inputs, period)
                 lag = lag_check(lag_edge, first_handshake, recorded, beats, recorded.kept, reference_credits,
                                 revised_credits)
                 lag_reasons(comparison, lag_edge, lag)
@@ -1048,8 +1107,11 @@ def main():
                         f"({lag.later_beats} taken later by B), {lag.matched} east writes of both "
                         f"({lag.later_writes} later in B), {lag.extra} kept PRBs written by B alone, B at most "
                         f"{lag.most_behind} cycles behind")
-                if changed is not None:
-                    text += f"; bad input: A's east write at {describe_write(changed)} {arguments.lag_fault}"
+                if arguments.lag_fault == "unlisted" and changed:
+                    text += f"; bad input (unlisted): {changed[2]}, written at core cycle {changed[0]}"
+                elif arguments.lag_fault:
+                    text += (f"; bad input ({arguments.lag_fault}): A's east port at {describe_write(changed)}"
+                             if changed else f"; no place found for the bad input ({arguments.lag_fault})")
                 problems.append(text)
                 problems += [f"lag check: {problem}" for problem in lag.problems[:arguments.show]]
                 if len(lag.problems) > arguments.show:
