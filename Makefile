@@ -358,9 +358,10 @@ eco_patches:
 # by side: first with the beam override bit clear, then with it set, where each difference must come
 # from a PRB that B's model lists as kept. compare_fault runs the same against a copy of B with one
 # output bit inverted once, and must fail. COMPARE_REVISED=. compares A with itself.
-# compare_lag_fault gives the lag check of random +seed=2 (doc/eco.rst, Credits of kept PRBs) two bad
-# inputs, one east write of A in the lagging part dropped, then altered, and passes only if the lag
-# check rejects both.
+# compare_lag_fault gives the lag check of random +seed=2 (doc/eco.rst, Credits of kept PRBs) four
+# bad inputs in the lagging part: one east write of A dropped, one altered, sm_data bit 0 inverted in
+# one cycle without a write, and one kept PRB that B writes there taken off B's kept list. It passes
+# only if the lag check rejects each.
 COMPARE_SIMULATOR ?= sim
 COMPARE_REVISED ?= $(ECO_DIR)/src
 COMPARE_DIR = build/compare_$(COMPARE_SIMULATOR)
@@ -374,5 +375,7 @@ compare_fault: eco_sources
 compare_lag_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_lag_drop --runs test=random,seed=2 --lag-fault drop
 	$(COMPARE) --work $(COMPARE_DIR)_lag_alter --runs test=random,seed=2 --lag-fault alter
+	$(COMPARE) --work $(COMPARE_DIR)_lag_idle --runs test=random,seed=2 --lag-fault idle
+	$(COMPARE) --work $(COMPARE_DIR)_lag_unlisted --runs test=random,seed=2 --lag-fault unlisted
 
 include $(BLOCK_DIR)/eco.mk
