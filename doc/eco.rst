@@ -166,7 +166,9 @@ high, and none while ``sm_init`` is high.
   A's writes later than A only if B holds fewer credits than A in the
   cycle of A's write, and never earlier.
 * ``cp_tready``, ``up_tready``, ``sm_valid`` and the east port's data may
-  then differ in any cycle. ``sm_init`` and ``scan_out`` may not.
+  then differ in any cycle, but in a cycle without a write each revision's
+  east port shows its own last write (or its reset values), which its
+  registers hold. ``sm_init`` and ``scan_out`` may not differ.
 * Register reads, ``ERR0``, ``ERR1``, ``IRQ_STATUS`` and ``ahb_irq`` keep
   the rules of Counters and error capture, read by read as before the lag,
   so the counters read at the end of a run differ only by the kept PRBs.
