@@ -243,7 +243,7 @@ module cuc_replay_tb;
       $finish;
     end
 
-    // Verilator goes on past $finish to the end of the time step, so the loop stops by itself.
+    // The loop stops by itself at the end line: one simulator runs on past $finish to the end of the time step.
     ended = 0;
     while (ended == 0 && $fscanf(file, "%d %s", time_ps, group) == 2) begin
       if (group != "E") time_ps = time_ps + 1;
