@@ -129,9 +129,9 @@ A kept PRB that is written is a written PRB. It goes out on the east port
 only with a credit in hand and spends that credit, as every write does
 (Machakos-CUC ports and registers, East credits). Revision A drops the same
 PRB as ``UP_OVERLAP``, and a dropped PRB uses no credit. After the same
-traffic and the same grants, revision B with the bit set therefore holds
-fewer credits than revision A, by the written kept PRBs whose credits the
-memory has not yet granted back.
+traffic and the same grants, revision B with the bit set has therefore spent
+one credit more than revision A for each kept PRB that it has written, and
+holds fewer credits than A unless A has reached the limit of 64.
 
 Where credits run short, B waits for a credit where A does not. It can
 write later PRBs later than A, its delay line fills sooner, and it can hold
