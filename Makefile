@@ -146,11 +146,23 @@ clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
 	   2>/dev/null | grep -v '^mode' || true; \
 	 exit $$failed
 
-# The whole sign-off on the final layout: every check of the sign-off command, both modes, every
-# corner, then our own checks. It takes up to 36 GB, so only one may run at a time. Every step runs,
-# and the last line counts them. signoff_timing runs slack and electrical alone.
+# The whole sign-off of revision A and then of revision B on the final layouts: every check of the
+# sign-off command, both modes, every corner, then our own checks. It takes up to 36 GB, so only one
+# may run at a time. Every step runs, and the last line of each revision counts them. release runs
+# the sign-off command's release bars on both. signoff_timing runs slack and electrical alone.
 SIGNOFF_STEPS = checks scan reset floorplan clocks
-signoff: $(FINAL_GDS) views
+signoff:
+	@failed=0; \
+	 $(MAKE) --no-print-directory signoff_revision || failed=1; \
+	 $(MAKE) --no-print-directory signoff_eco || failed=1; \
+	 test $$failed -eq 0
+release: gds views gds_eco views_eco
+	@failed=0; \
+	 for config in $(SIGNOFF_CONFIG) signoff/$(DESIGN)_eco.toml; do \
+	   signoff run -j $(THREADS) $$config --release || failed=1; \
+	 done; \
+	 test $$failed -eq 0
+signoff_revision: $(FINAL_GDS) views
 	@passed=0; failed=0; \
 	 for step in $(SIGNOFF_STEPS); do \
 	   start=$$(date +%s); \
@@ -173,7 +185,7 @@ signoff_floorplan:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
 signoff_clocks: clock_check
 
-.PHONY: place route checks equiv equiv_netlist check image ci versions clean gds views clock_check signoff signoff_timing
+.PHONY: place route checks equiv equiv_netlist check image ci versions clean gds views clock_check signoff signoff_revision release signoff_timing
 place: detail_place checks
 route: final
 

@@ -26,7 +26,7 @@ eco_synth: eco_sources
 eco: $(eco_STAMP)
 $(eco_STAMP): $(final_STAMP) $(views_STAMP) | eco_synth
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(ECO_DIR)/stamps
-	@rm -f $(ECO_DIR)/stamps/final.*
+	@rm -f $(ECO_DIR)/stamps/final.* $(ECO_DIR)/final.gds
 	@echo "eco: $(ECO_DIR)/final.odb"
 	@start=$$(date +%s); \
 	 IN_DB=$(BUILD_DIR)/final.odb NETLIST=$(ECO_DIR)/routed.v $(PNR) scripts/scan_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
@@ -48,9 +48,16 @@ equiv_eco: $(eco_STAMP)
 	  RTL_FILES="$$(echo $(ECO_SOURCES)/rtl/*.v)"
 .PHONY: equiv_eco
 
-# GDS and views of revision B, by the same rules as revision A's
+# GDS, views and sign-off of revision B, by the same rules as revision A's
+# The sub-make gets no final stamp, since revision B's layout is not made by the stages, which would
+# otherwise be run for it from synthesis on. The ECO removes B's GDS whenever it runs again.
+ECO_REVISION = BUILD_DIR=$(ECO_DIR) final_STAMP= final_KEY=$(eco_KEY)
 gds_eco views_eco: eco
-	@$(MAKE) --no-print-directory $(patsubst %_eco,%,$@) BUILD_DIR=$(ECO_DIR) final_STAMP=$(eco_STAMP) final_KEY=$(eco_KEY)
+	@$(MAKE) --no-print-directory $(patsubst %_eco,%,$@) $(ECO_REVISION)
+signoff_eco: gds_eco views_eco
+	@$(MAKE) --no-print-directory signoff_revision $(ECO_REVISION) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml \
+	  RESET_RTL="$$(echo $(ECO_SOURCES)/rtl/*.v)"
+.PHONY: signoff_eco
 
 # The active window's region and its own paths on the sign-off's extracted wires, slow corner for
 # setup and fast for hold, each in a session of its own
