@@ -59,6 +59,12 @@ signoff_eco: gds_eco views_eco
 	  RESET_RTL="$$(echo $(ECO_SOURCES)/rtl/*.v)"
 .PHONY: signoff_eco
 
+# Picture of revision B's cells with the change's own marked
+image_eco:
+	python3 scripts/eco_picture.py --def $(ECO_DIR)/final.def --lef $(MACRO_LEFS) --out doc/$(DESIGN)_eco_cells.svg \
+	  --mark 'eco_*' 'u_regs/beam_override*' 'u_override_sync/*' --title 'revision B: cells of the late change'
+.PHONY: image_eco
+
 # The active window's region and its own paths on the sign-off's extracted wires, slow corner for
 # setup and fast for hold, each in a session of its own
 LOOP_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
