@@ -142,9 +142,11 @@ section of a tree has its own number.
      - The change maps to 288 more cells in the cover check than planned (about
        120 gates), so the ECO's cells added or moved approach the bound of 400.
      - medium
-     - Open. Comparing each pair of intervals once and using the complement
-       for the reverse maps to 59 cells fewer and was not made, since the RTL
-       and its tests were fixed before the ECO ran.
+     - Closed without an RTL change. Comparing each pair of intervals once
+       and using the complement for the reverse maps to 59 cells fewer and was
+       not made, since the RTL and its tests were fixed before the ECO ran.
+       The ECO patches the overlap condition once instead of each output bit,
+       and adds 377 cells (runs/eco-layout.rst).
      - sign-off goal ``eco_cells`` of ``signoff/cuc_eco.toml``
    * - E3
      - doc/eco.rst said that a cover check usually comes 11 or more cycles

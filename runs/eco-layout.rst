@@ -1,0 +1,112 @@
+The late change on the routed database
+======================================
+
+``make eco`` makes revision B from revision A's final database of run8
+(commit 0550ac9). It synthesizes the changed RTL, computes a functional patch
+from the routed netlist and the new one (scripts/eco_patch.py), and applies it
+in flow/cuc/eco.tcl: new cells placed next to their neighbours and legalized
+with every old cell held, the three new flops on existing clock leaves and
+scan chains, a setup repair confined to the change, incremental global and
+detailed routing, and fill.
+
+The first layout
+----------------
+
+The first version (commit 573b32f) added 461 cells against the bound of 400
+and missed setup by 240.9 ps on the placement estimate. Two causes showed in
+its patch report and its worst path.
+
+* Every patch point fixed one endpoint. The override changes the overlap
+  condition, which gates all 60 bits of ``w_beam``, 24 of ``w_re_beam``,
+  ``w_orders`` and ``w_norders``. The only net that fixes all of them alone
+  does not exist, since ``w_re_beam`` also needs the new beam choice. The
+  generator therefore patched each output register's input on its own, two
+  cells a bit. It also judged "changed" by random simulation alone, and no
+  pattern had four intervals, so the 15 bits of the fourth beam were taken as
+  unchanged although they are not.
+* Copied gates took their inputs from the first matching net of revision A,
+  often a weak source. One full adder's sum (FAx1, SN) went from 3 to 13
+  loads and 401 ps, on a path of revision A's own into ``w_beam``.
+
+The fix
+-------
+
+* Every endpoint after the new registers counts as one that may change
+  (112). A patch point may now fix the endpoints that its value alone puts
+  right and leave the others to a point nearer to them, and points are ranked
+  by the endpoints they gain less those they break. The overlap condition is
+  patched once, 27 cells for 87 endpoints.
+* Nets after the new registers are always copied. A net of revision A is
+  matched by its values only if it takes each value on at least 8 of the 8192
+  patterns. A chance match that the final simulation on other values finds is
+  barred and the search runs again. The AHB read path of bit 16 is copied in
+  full (50 cells), because its address decode is rare under random values.
+* eco.tcl repairs setup with every old cell and every net that no new cell
+  touches held, so repair can only size new cells and buffer the nets that
+  the change loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 573b32f
+     - 0bca81b
+   * - Patch points
+     - 93
+     - 26
+   * - Gates copied, new flops
+     - 436, 3
+     - 358, 3
+   * - Fanout, repair and hold cells
+     - 20, 0, 2
+     - 0, 16, 0 (the repair added 15 buffers and 1 hold buffer, and removed the 6 fanout buffers)
+   * - Cells added (sign-off ``frozen``)
+     - 461
+     - 377
+   * - Cells removed, resized, moved (sign-off ``frozen``)
+     - not run
+     - 91, 0, 0
+   * - Nets rerouted (sign-off ``frozen``)
+     - not run
+     - 743
+   * - Setup at SS, placement estimate
+     - -240.9 ps
+     - -164.2 ps before the repair, +4.1 ps after
+   * - Hold at FF, placement estimate
+     - not recorded
+     - +20.0 ps
+
+Revision A reads +21.1 ps setup and +9.7 ps hold on its own extracted wires
+in the same session. After the repair the worst path is one of revision A's
+in the tree walker (``part_q[30]``), not a path of the change. The detailed
+router finished the ECO with 0 violations, and the antenna check found none.
+
+The new flops joined ``clknet_leaf_12_fab_clk`` (``beam_override``),
+``clknet_leaf_109_core_clk`` and ``clknet_leaf_302_core_clk`` (the
+synchronizer's two stages), each ahead of the nearest flop of its leaf in that
+flop's chain. doc/cuc_eco_cells.svg marks the change's 362 gates and flops:
+they sit by the active window and by the register block.
+
+Equivalence
+-----------
+
+``make equiv_eco`` proves revision B's routed netlist against the changed
+RTL, with ``scan_en`` and ``test_mode`` at 0::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants:
+   scan_en=0, test_mode=0
+
+It took 34 s at 8 threads. The same step with revision A's final database
+against the changed RTL failed (exit 2, no relation between the registers
+found), as it must. The patch generator's own check, a simulation of the
+patched netlist on another seed, passed.
+
+Not covered
+-----------
+
+The patch generator is a heuristic on random values and proves nothing by
+itself; the equivalence step and the sign-off's equiv check stand for it. Its
+choices depend on the seed, and a change in either netlist can give another
+patch. The setup margin of the change's own repair is 20 ps on the flow's
+estimate, and the sign-off's figures for revision B are in its own record.
