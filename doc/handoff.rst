@@ -250,16 +250,18 @@ ECO, comparison and equivalence
 
 The ECO is ``flow/cuc/eco.tcl`` with the patch that ``scripts/eco_patch.py``
 computes from revision A's routed netlist and revision B's synthesis, run by
-``make eco``. Its first layout, on revision A of commit 0550ac9, adds 461
-cells against the bound of 400 and misses setup at SS by 240.9 ps on the
-placement estimate, so revision B is not signed off. The cycle comparison
-(``make compare``, at commit 7ff79b0) matches revision A in every cycle of
-all twelve bench runs with the bit clear. With the bit set, eleven runs are
-explained and ``random +seed=2`` stays open (the cycle comparison of
-revisions A and B, The failing run). Revision A's placed netlist is checked
-against its RTL by ``make equiv``, a step of ``make ci``, and run8's
-sign-off, which passed, includes an equivalence check. Equivalence of
-revision B has not been run.
+``make eco``. On revision A's final database of commit 0550ac9 it adds 377
+cells and removes 91, moves and resizes none, and reroutes 743 nets, as the
+sign-off's frozen check counts them (The late change on the routed database). ``make
+equiv_eco`` proves revision B's routed netlist equivalent to the changed
+RTL. The cycle comparison (``make compare``) matches revision A in every
+cycle of all twelve bench runs with the bit clear. With the bit set it
+explains every difference, eleven runs cycle by cycle and ``random +seed=2``
+by transactions from the cycle where revision B falls behind for want of a
+credit (the cycle comparison of revisions A and B). Revision A's placed
+netlist is checked against its RTL by ``make equiv``, a step of ``make
+ci``, and both sign-offs include an equivalence check of the routed
+netlist.
 
 GDS checksums
 -------------
