@@ -102,6 +102,92 @@ against the changed RTL failed (exit 2, no relation between the registers
 found), as it must. The patch generator's own check, a simulation of the
 patched netlist on another seed, passed.
 
+The ECO rebuilds exactly: ``make eco`` at 8 threads in a fresh checkout of
+commit 6239166, against the same revision A database, wrote a DEF and a patch
+with the same SHA-256 as the ones the sign-off judged
+(``6bba330b...cdeb`` for final.def).
+
+Sign-off of revision B
+----------------------
+
+``signoff run signoff/cuc_eco.toml --release`` on this layout (started at
+commit c229566, 71 minutes at 4 jobs) passed 28 checks and failed two::
+
+   PASS  frozen       5 of 5 items passed, 353 s
+   PASS  equiv        6 of 6 items passed, 586 s
+   PASS  slack        36 of 36 items passed, 1433 s
+   PASS  ir           2 of 2 items passed, 2963 s
+   PASS  routing      5 of 5 items passed, 3620 s
+   FAIL  gatesim      12 of 24 items passed, 3687 s
+   PASS  drc          3 of 3 items passed, 4229 s
+   PASS  mutants      2 of 2 items passed, 4342 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cuc_eco (not signed off): 28 passed; failed: gatesim, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (run8)
+     - Revision B
+   * - Setup at SS, func
+     - +29.0 ps
+     - +29.0 ps
+   * - Hold at FF, func and shift
+     - +7.3 ps
+     - +8.2 ps
+   * - Static drop, VDD and VSS
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+   * - Power
+     - 161.7 mW
+     - 161.7 mW
+   * - Wire length
+     - 989 324 um
+     - 992 663 um
+   * - Router and deck violations
+     - 0, 0
+     - 0, 0
+   * - Bench, coverage (lines, branches), mutants
+     - 12 runs, 98.4%, 97.1%, 28 of 30
+     - 12 runs, 98.4%, 97.1%, 28 of 30
+   * - ECO cells added and moved (goal at most 400)
+     - not applicable
+     - 377
+
+The worst setup path of revision B is revision A's own. The active window's
+own worst path is +44.1 ps at SS on this run's parasitics (``make
+loop_report`` with ``BUILD_DIR=build/cuc_eco``), into ``w_re_beam[0]``
+through the new beam choice, against +49.9 ps in revision A. Both miss the
+plan's 100 ps. The window's cell list in that report leaves out the change's
+gates, which carry the ECO's names. Our own scan shift (8 chains, the three
+new flops in them), four-state reset, floorplan and clock checks passed on
+revision B (``make signoff_eco`` steps, run by hand on this layout).
+
+``record`` fails because runs/signoff.csv has no row of revision B yet; it
+needs a run with ``--record``.
+
+``gatesim`` fails every run of the synthesized netlist, while all 12 runs of
+the routed netlist pass. Each stops at time 0::
+
+   %Error-DIDNOTCONVERGE: .../tb/cuc_tb.sv:2800: NBA region did not converge
+   after '--converge-limit' of 100 tries
+
+A second run of the check alone gave the same. The check's hint is a loop
+without delay, but a search for strongly connected parts over every gate of
+the synthesized netlist found none, and the netlist is proved equivalent to
+the RTL and to the routed netlist. A debug build of the check's own
+simulation shows each pass of the loop re-triggered by the testbench's
+virtual-interface member ``sm_valid``. In this netlist synthesis folded the
+reset bypass into the ``sm_valid`` output, so the output is recomputed
+whenever the reset input is written, although its value does not change with
+``test_mode`` at 0. We take this as a limit of the sign-off's simulator and
+list it in signoff/pending with a reason that starts with "tool:". ``make
+gate_bench_eco`` stands in: it runs all 12 bench runs on the synthesized
+netlist of revision B in the project's simulator, with the kit's cell models,
+and all 12 passed in 34 s. On revision A's synthesized netlist the same
+target failed 9 of the 12 runs, all those with the bit set, as it must.
+
 Not covered
 -----------
 

@@ -59,6 +59,16 @@ signoff_eco: gds_eco views_eco
 	  RESET_RTL="$$(echo $(ECO_SOURCES)/rtl/*.v)"
 .PHONY: signoff_eco
 
+# Every bench run of revision B on its synthesized netlist in our own simulator. It stands in for
+# the sign-off's gate-level runs of that netlist, which stop on a zero-delay scheduling limit of the
+# sign-off's simulator (signoff/pending). GATE_NETLIST can point it at another netlist.
+GATE_NETLIST ?= $(ECO_SYNTH)
+gate_bench_eco: eco_synth
+	@python3 scripts/gate_bench.py --design designs/$(DESIGN)_eco.json --netlist $(GATE_NETLIST) \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --extra $(ECO_SOURCES)/tb/cuc_trace.sv \
+	  --jobs $(THREADS) --work $(ECO_DIR)/gate_bench
+.PHONY: gate_bench_eco
+
 # Picture of revision B's cells with the change's own marked
 image_eco:
 	python3 scripts/eco_picture.py --def $(ECO_DIR)/final.def --lef $(MACRO_LEFS) --out doc/$(DESIGN)_eco_cells.svg \
