@@ -244,7 +244,7 @@ image_routed:
 # and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
-CI_STEPS = sources place equiv early floorplan scan reset lines walker
+CI_STEPS = sources place equiv early floorplan scan reset lines walker gates
 ci:
 	@passed=0; failed=0; \
 	 for step in $(CI_STEPS); do \
@@ -269,6 +269,7 @@ ci_scan: place
 ci_reset: reset-xcheck
 ci_lines: line-reads
 ci_walker: walker_props
+ci_gates: gate_bench_eco
 
 versions:
 	@$(TOOL_VERSIONS)
