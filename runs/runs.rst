@@ -111,6 +111,16 @@ hand.
      - 0
      - 28 133
      - `hold closure <hold-closure.rst>`_
+   * - eco1 (revision B)
+     - 6239166
+     - ECO on run8, sign-off ``--release``
+     - +29.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 28 162
+     - `ECO on the routed database <eco-layout.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
