@@ -274,10 +274,12 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - placeholder, filled in from the release run
+     - ``6c668e8f92cb813980f31c90425d1fec930fb34e3fc7b7824d953089dcb4b0b0``
    * - B
      - ``build/cuc_eco/final.gds``
-     - placeholder, filled in from the release run
+     - ``cff37749f3948d67797f04e1bbb05ddc05d555d6411f52d7b234fd21ea151cbb``
 
-Each value is the SHA-256 of the file as the release run wrote it. No
-release is tagged yet.
+Each value is the SHA-256 of the file that the release runs of release 1.0
+judged (README, Release 1.0). The GDS writer stores the time of writing, so
+a GDS built again from the same DEF has the same shapes but another
+checksum.
