@@ -111,6 +111,16 @@ hand.
      - 0
      - 28 133
      - `hold closure <hold-closure.rst>`_
+   * - run8 release
+     - 6239166
+     - sign-off ``--release`` on run8's layout: SIGNOFF PASS
+     - +29.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 28 133
+     - README, Release 1.0
    * - eco1 (revision B)
      - 6239166
      - ECO on run8, sign-off ``--release``
