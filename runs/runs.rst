@@ -117,7 +117,7 @@ hand.
      - +29.0
      - 0
      - +7.3
-     - 0
+     - as run8
      - 0
      - 28 133
      - README, Release 1.0
