@@ -160,8 +160,10 @@ gates, which carry the ECO's names. Our own scan shift (8 chains, the three
 new flops in them), four-state reset, floorplan and clock checks passed on
 revision B (``make signoff_eco`` steps, run by hand on this layout).
 
-``record`` fails because runs/signoff.csv has no row of revision B yet; it
-needs a run with ``--record``.
+``record`` failed because runs/signoff.csv had no row of revision B. A
+second whole run with ``--record`` (from commit d693c06, 74 minutes) wrote
+the rows and ended with ``SIGNOFF OPEN cuc_eco (not signed off): 28 passed;
+open: gatesim``, the same figures as above.
 
 ``gatesim`` fails every run of the synthesized netlist, while all 12 runs of
 the routed netlist pass. Each stops at time 0::
