@@ -45,5 +45,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds_out)
+# Without the time of writing, two builds from one checkout give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print("wrote %s, top cell %s" % (gds_out, top.name))
