@@ -92,14 +92,16 @@ diff -ruN base/rtl/cuc_regs.v edit/rtl/cuc_regs.v
  
      input  wire          core_in_reset,
      input  wire          cfg_loaded,
-@@ -184,6 +185,19 @@
+@@ -184,6 +185,21 @@
      assign irq_status_next = (irq_status & ~({14{write_irq_status}} & ahb_hwdata[15:2])) | event_set;
      assign irq_enable_next = write_irq_enable ? ahb_hwdata[15:2] : irq_enable;
  
-+    // Beam override enable, bit 16 of IRQ_ENABLE
++    // Beam override enable, bit 16 of IRQ_ENABLE. A write with bit 17 set
++    // keeps it, so that software writing all ones to enable every interrupt
++    // never turns the override on.
 +    wire beam_override_next;
 +
-+    assign beam_override_next = write_irq_enable ? ahb_hwdata[16] : beam_override;
++    assign beam_override_next = (write_irq_enable & ~ahb_hwdata[17]) ? ahb_hwdata[16] : beam_override;
 +
 +    always @(posedge clk) begin
 +        if (!rst_n) begin
@@ -112,7 +114,7 @@ diff -ruN base/rtl/cuc_regs.v edit/rtl/cuc_regs.v
      always @(posedge clk) begin
          if (!rst_n) begin
              irq_status <= 14'd0;
-@@ -238,6 +252,7 @@
+@@ -238,6 +254,7 @@
          end
          if (select_irq_enable) begin
              local_value[15:2] = irq_enable_next;

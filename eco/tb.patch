@@ -141,18 +141,19 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (expected.size() == 0) begin
          fail($sformatf("unexpected east write: bank %0d row %0d", vif.sm_bank, vif.sm_row));
          return;
-@@ -658,6 +747,10 @@
+@@ -658,6 +747,11 @@
        bit aborted;
        int waits;
        int expected_waits = is_stream_cfg(address) ? 1 : 0;
 +      if (address == ADDR_IRQ_ENABLE) begin
 +        irq_enable_value = data;
 +        data[16] = override_register;
++        data[17] = 1'b0;
 +      end
        ahb_transfer(1'b1, address, data, 3'd2, unused, error, waits, aborted);
        if (error || aborted) fail($sformatf("write of %h: %s", address, error ? "ERROR response" : "aborted"));
        if (waits != expected_waits) fail($sformatf("write of %h took %0d wait states, expected %0d", address, waits,
-@@ -676,6 +769,7 @@
+@@ -676,6 +770,7 @@
  
      task expect_register(input logic [11:0] address, input logic [31:0] value, input string label);
        logic [31:0] data;
@@ -160,7 +161,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        ahb_read(address, data);
        if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, value));
      endtask
-@@ -686,11 +780,24 @@
+@@ -686,11 +781,24 @@
      endtask
  
      task check_counters(string label);
@@ -189,7 +190,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        end
      endtask
  
-@@ -703,6 +810,11 @@
+@@ -703,6 +811,11 @@
  
        ahb_read(ADDR_ERR0, err0);
        model.latch_err1();
@@ -201,7 +202,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (err0 !== model.err0_word()) fail($sformatf("%s: ERR0 %h, model %h", label, err0, model.err0_word()));
        ahb_read(ADDR_ERR1, err1);
        given = int'(err1[22:20]);
-@@ -729,6 +841,11 @@
+@@ -729,6 +842,11 @@
      task check_irq_status(string label);
        logic [31:0] value;
        ahb_read(ADDR_IRQ_STATUS, value);
@@ -213,7 +214,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (value[15:2] !== model.irq_status[15:2] || value[31:16] !== 16'd0)
          fail($sformatf("%s: IRQ_STATUS %h, model %h", label, value, model.irq_status));
      endtask
-@@ -736,6 +853,7 @@
+@@ -736,6 +854,7 @@
      task clear_irq_status();
        ahb_write(ADDR_IRQ_STATUS, 32'h0000_fffc);
        model.clear_irq(16'hfffc);
@@ -221,7 +222,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      // Resets
-@@ -747,6 +865,10 @@
+@@ -747,6 +866,10 @@
        stall_watch = 0;
        model.reset_core();
        expected.delete();
@@ -232,7 +233,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        flush_request = 1;
      endfunction
  
-@@ -761,12 +883,62 @@
+@@ -761,12 +884,62 @@
        vif.ahb_hsel_drive = 1'b0;
        vif.ahb_htrans_drive = 2'b00;
        model.reset_fabric();
@@ -295,7 +296,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      task pulse_resets(bit core, bit fabric);
        if (core) enter_core_reset();
        if (fabric) enter_fabric_reset();
-@@ -814,6 +986,12 @@
+@@ -814,6 +987,12 @@
        expect_register(ADDR_ID, BLOCK_ID, "ID");
        expect_register(ADDR_STATUS, {18'd0, 6'(n_sections), 8'h02}, "STATUS");
        $display("N_SECTIONS %0d", n_sections);
@@ -308,7 +309,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      // Waiting
-@@ -850,14 +1028,25 @@
+@@ -850,14 +1029,25 @@
        int guard = 0;
        wait_cplane_sent();
        wait_uplane_sent();
@@ -335,7 +336,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      task settle_settings();
        fab_cycles(120);
      endtask
-@@ -961,6 +1150,13 @@
+@@ -961,6 +1151,13 @@
                                                random_range(0, 32767)));
          end
        end
@@ -349,7 +350,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        shuffle_plan(first);
      endfunction
  
-@@ -1182,6 +1378,7 @@
+@@ -1182,6 +1379,7 @@
        check_counters(label);
        check_error_capture(label);
        check_irq_status(label);
@@ -357,16 +358,17 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      function void report();
-@@ -1226,6 +1423,8 @@
+@@ -1226,6 +1424,9 @@
          "random": test_random();
          "filter": test_filter();
          "ranks": test_ranks();
 +        "override": test_override();
++        "override_write": test_override_write();
 +        "override_switch": test_override_switch();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        wait_quiet();
-@@ -1687,7 +1886,8 @@
+@@ -1687,7 +1888,8 @@
        finish_case("uncovered");
        push_prbs(20, 0, 0, 25, 2);
        wait_quiet();
@@ -376,7 +378,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        finish_case("overlap");
        push_prbs(20, 0, 0, 31, 1);
        wait_quiet();
-@@ -1809,7 +2009,7 @@
+@@ -1809,7 +2011,7 @@
        push_close(24, 0, 0);
        push_prbs(24, 0, 0, 5, 1);
        wait_quiet();
@@ -385,7 +387,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
          fail($sformatf("second events: model IRQ_STATUS %h lacks an event", model.irq_status));
        finish_case("second events");
        clear_irq_status();
-@@ -2011,6 +2211,7 @@
+@@ -2011,6 +2213,7 @@
        ahb_write(ADDR_IRQ_ENABLE, 32'h0000_fffc);
        start_background(index * 2, 5);
        core_cycles(random_range(2000, 9000));
@@ -393,7 +395,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        random_phase();
        enter_fabric_reset();
        start_ns = $realtime;
-@@ -2028,6 +2229,7 @@
+@@ -2028,6 +2231,7 @@
        ahb_write(ADDR_IRQ_ENABLE, 32'd0);
        expect_register(ADDR_STREAM_CFG, 32'h0000_0445, "STREAM_CFG after fabric reset");
        expect_register(ADDR_ERR1, 32'd0, "ERR1 after fabric reset");
@@ -401,7 +403,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        wait_settings_loaded();
        while (traffic_running) @(posedge vif.core_clk);
        wait_quiet();
-@@ -2070,6 +2272,7 @@
+@@ -2070,6 +2274,7 @@
          ahb_transfer(1'b0, ADDR_ID, '0, 3'd2, read_data, error, waits, aborted, 1'b1);
          if (error) fail("ERROR response to a read just after both resets");
          wait_settings_loaded();
@@ -409,7 +411,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
          wait_quiet();
          check_counters("after both resets");
          check_error_capture("after both resets");
-@@ -2330,12 +2533,251 @@
+@@ -2330,12 +2535,308 @@
        push_prbs(2, 0, 0, 0, 100);
        wait_quiet();
        expect_delta(UP_TOO_MANY, 10, "last row");
@@ -552,6 +554,63 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
 +      expect_delta(PRB_WRITTEN, 10, "bit cleared");
 +      expect_delta(UP_OVERLAP, 10, "bit cleared");
 +      finish_case("bit cleared");
++
++      test_override_write();
++    endtask
++
++    // IRQ_ENABLE written as software would, bypassing the bench's own bit 16
++    task write_irq_enable(logic [31:0] data, bit override, string label);
++      logic [31:0] unused;
++      bit error;
++      bit aborted;
++      int waits;
++      if (override != override_register) open_window(override);
++      ahb_transfer(1'b1, ADDR_IRQ_ENABLE, data, 3'd2, unused, error, waits, aborted);
++      if (error || aborted || waits != 0) fail($sformatf("%s: write of IRQ_ENABLE %h refused or delayed", label, data));
++      irq_enable_value = data;
++      override_register = override;
++      if (window_open) begin
++        @(posedge vif.core_clk);
++        close_window();
++      end
++      expect_register(ADDR_IRQ_ENABLE, {16'd0, data[15:2], 2'd0}, label);
++    endtask
++
++    // the overlap of the E1 finding on stream 0, PRBs 2 to 5 written or dropped
++    task check_write_rule(int slot, bit written, string label);
++      take_snapshot();
++      push_section(0, slot, 0, 14, 0, 10, 12'hfff, 2000 + slot);
++      push_section(0, slot, 0, 14, 2, 4, 12'h00f, 2100 + slot);
++      push_cplane(cutoff_beat(0, slot));
++      wait_build();
++      push_prbs(0, slot, 0, 0, 6);
++      wait_quiet();
++      if (written) expect_east_beams({30'd0, 15'(2100 + slot), 15'(2000 + slot)}, 24'h000055, label);
++      else expect_east_beams({45'd0, 15'(2000 + slot)}, 24'h000000, label);
++      push_prbs(0, slot, 0, 6, 4);
++      wait_quiet();
++      expect_delta(PRB_WRITTEN, written ? 10 : 6, label);
++      expect_delta(UP_OVERLAP, written ? 0 : 4, label);
++      finish_case(label);
++    endtask
++
++    // The override is set only by a write with bit 16 set and bit 17 clear. A write with bit 17
++    // set, such as all ones, leaves it as it was.
++    task test_override_write();
++      set_override(0);
++      write_stream_cfg(0, stream_cfg_value(1, 273, 0));
++      settle_settings();
++      check_write_rule(2, 0, "E1 traffic, bit clear");
++      write_irq_enable(32'hffff_ffff, 0, "all ones with the bit clear");
++      check_write_rule(4, 0, "all ones with the bit clear");
++      write_irq_enable(32'h0001_fffc, 1, "bit 16 alone");
++      check_write_rule(6, 1, "bit 16 alone");
++      write_irq_enable(32'hffff_ffff, 1, "all ones with the bit set");
++      check_write_rule(8, 1, "all ones with the bit set");
++      write_irq_enable(32'h0002_fffc, 1, "bit 17 alone with the bit set");
++      check_write_rule(10, 1, "bit 17 alone with the bit set");
++      write_irq_enable(32'h0000_fffc, 0, "bits 17:16 clear");
++      check_write_rule(12, 0, "bits 17:16 clear");
 +    endtask
 +
 +    // one overlap on stream 31 in a slot of its own, written or dropped as the bit says
