@@ -184,9 +184,11 @@ Register
 The enable is bit 16 of ``IRQ_ENABLE`` (0x00C). The register map has no
 control register, and a new address would answer an access that revision A
 refuses with ERROR, so the bit takes a spare bit of a register that is
-already read and written as a whole word. Bits 15:2 keep their meaning, and
-software that changes the interrupt enables must write bit 16 back with
-them.
+already read and written as a whole word. Bits 15:2 keep their meaning and
+are written by every write, as in revision A. Bit 16 is written only when
+bit 17 of the written data is 0. Bits 31:17 are reserved, read as 0 and must
+be written as 0. Software that changes the interrupt enables must write
+bit 16 back with them.
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +202,34 @@ them.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq`` (k from 2 to 15), bit 16 ``BEAM_OVERRIDE``
+     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq`` (k from 2 to 15), bit 16 ``BEAM_OVERRIDE``, written only with bit 17 at 0
+
+A write of ``IRQ_ENABLE`` changes the bit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 17:16 written
+     - ``BEAM_OVERRIDE`` after the write
+   * - 00
+     - 0
+   * - 01
+     - 1
+   * - 10, 11
+     - as before
+
+Software often writes all ones to ``IRQ_ENABLE`` to enable every interrupt.
+Such a write must never turn the override on, because its use waits on the
+DU vendor's approval of interoperability. Bit 17 is the reserved bit next to
+the enable, and a write that sets the upper bits in bulk (all ones, or
+0xFFFF0000) sets it too, so that one data bit closes the case with a single
+gate in the ECO. Checking all of bits 31:17 would add a wide gate only for
+writes that break the reserved rule already. A write that breaks it with
+bit 17 at 0 (0xFFFDFFFF, say) therefore still writes bit 16.
 
 The bit is reset by ``fab_rst_n`` to 0, which is the behaviour of revision
-A, and reads back as written. A write with bit 16 clear leaves revision B
-exactly as revision A.
+A, and reads back as held. With the bit clear, revision B behaves exactly
+as revision A.
 
 Clock crossing and timing of a change
 -------------------------------------
@@ -242,8 +267,9 @@ Testbench
 The testbench of revision B is patched from revision A's. The plusarg
 ``+beam_override=1`` sets the bit after the start-up resets, before any
 traffic, and every run of revision A's testbench accepts it. Writes of the
-testbench to ``IRQ_ENABLE`` then keep bit 16, and a fabric reset clears it
-as in the block, after which the testbench sets it again. The reference
+testbench to ``IRQ_ENABLE`` then keep bit 16 and write bit 17 as 0, and a
+fabric reset clears the bit as in the block, after which the testbench sets
+it again. The reference
 model applies the rule above. Where the bit changes while PRBs are in
 flight, the testbench follows every point at which the change may fall
 among the PRBs whose outcome depends on it, drops each one that the east
@@ -281,9 +307,44 @@ the two revisions with the bit clear.
    * - ``random +seed=2 +beam_override=1``, ``filter +seed=3 +beam_override=1``
      - random and dense trees with overlaps, bit set
    * - ``override``
-     - overlaps of two, three and four intervals in both arrival orders, with an uncovered RE, with more than four intervals, a duplicate, a repeated section, then the bit cleared again
+     - overlaps of two, three and four intervals in both arrival orders, with an uncovered RE, with more than four intervals, a duplicate, a repeated section, then the bit cleared again, and the writes of ``override_write``
    * - ``override_switch``
      - the bit set and cleared in traffic with overlaps in flight, and across the core reset, the fabric reset and both
+
+The write rule of ``IRQ_ENABLE`` is checked by the case ``override_write``.
+It ends the ``override`` run, since the twelve runs are taken, and
+``+test=override_write`` runs it alone. Stream 0 gets the traffic of finding
+E1 of the design review (Machakos-CUC design review, Review of the late
+change): sections with start PRB 0, count 10, reMask 0xFFF and start PRB 2,
+count 4, reMask 0x00F, then PRBs 0 to 9 of symbol 0. This is sent in a slot
+of its own after each write below. The register is read back after each
+write, and the east port, the counters and the error capture are checked
+after the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``IRQ_ENABLE`` written
+     - ``BEAM_OVERRIDE``
+     - PRBs 2 to 5
+   * - none, bit clear
+     - 0
+     - ``UP_OVERLAP``
+   * - 0xFFFFFFFF
+     - 0
+     - ``UP_OVERLAP``
+   * - 0x0001FFFC
+     - 1
+     - written
+   * - 0xFFFFFFFF
+     - 1
+     - written
+   * - 0x0002FFFC
+     - 1
+     - written
+   * - 0x0000FFFC
+     - 0
+     - ``UP_OVERLAP``
 
 Results
 ~~~~~~~

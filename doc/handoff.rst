@@ -236,9 +236,11 @@ Beam override
 In revision B the enable is bit 16 of ``IRQ_ENABLE`` (0x00C), the late
 change's specification (Machakos-CUC late change (revision B), Register).
 ``fab_rst_n`` resets it to 0, the behaviour of revision A, and a core reset
-alone keeps it. Software sets it with an AHB write of ``IRQ_ENABLE`` and
-reads it back as written. ``IRQ_ENABLE`` is written as a whole word, and
-every write of the interrupt enables must carry bit 16 as well. A PRB
+alone keeps it. Software sets it with an AHB write of ``IRQ_ENABLE`` with
+bit 16 at 1 and bits 31:17 at 0, and clears it with bits 17:16 at 00. A
+write with bit 17 set, such as all ones, leaves it as it was. ``IRQ_ENABLE``
+is written as a whole word, and every write of the interrupt enables must
+carry bit 16 as well. A PRB
 accepted after the ``fab_clk`` edge that ends the write's data phase is
 checked with the new value, while PRBs already in the block may take either.
 Software that needs one rule for a whole slot changes the bit while no

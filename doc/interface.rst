@@ -436,7 +436,7 @@ value is checked, and other writes complete with no wait state.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq``
+     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq``. In revision B, bit 16 is ``BEAM_OVERRIDE``, written only when bit 17 of the data is 0, and bits 31:17 are reserved, read as 0 and written as 0 (Machakos-CUC late change (revision B), Register)
    * - 0x010
      - ``ERR0``
      - RO
