@@ -559,16 +559,16 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
 +    endtask
 +
 +    // IRQ_ENABLE written as software would, bypassing the bench's own bit 16
-+    task write_irq_enable(logic [31:0] data, bit override, string label);
++    task write_irq_enable(logic [31:0] data, bit value, string label);
 +      logic [31:0] unused;
 +      bit error;
 +      bit aborted;
 +      int waits;
-+      if (override != override_register) open_window(override);
++      if (value != override_register) open_window(value);
 +      ahb_transfer(1'b1, ADDR_IRQ_ENABLE, data, 3'd2, unused, error, waits, aborted);
 +      if (error || aborted || waits != 0) fail($sformatf("%s: write of IRQ_ENABLE %h refused or delayed", label, data));
 +      irq_enable_value = data;
-+      override_register = override;
++      override_register = value;
 +      if (window_open) begin
 +        @(posedge vif.core_clk);
 +        close_window();
