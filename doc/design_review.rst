@@ -133,11 +133,14 @@ section of a tree has its own number.
        0xFFF) and (start 2, count 4, reMask 0x00F); revision A drops PRBs 2 to
        5 as overlaps, revision B writes them.
      - medium
-     - Open. Bits 31:16 of ``IRQ_ENABLE`` were not specified as reserved in
-       revision A, so revision B gives bit 16 a meaning. Software must write
-       them as 0 unless it wants the override. Qualifying the write with bits
-       31:17 at 0 was proposed and not made.
-     - none yet
+     - Closed. A write of ``IRQ_ENABLE`` changes bit 16 only when bit 17 of
+       the data is 0, so a write of all ones leaves the override as it was.
+       Bit 17 alone closes the case with one gate, where bits 31:17 would
+       need a wide one. Bits 31:17 are reserved and written as 0
+       (Machakos-CUC late change (revision B), Register).
+     - ``override_write`` (the finding's traffic after writes of all ones,
+       bit 16 alone, bit 17 alone and bits 17:16 clear), which ends
+       ``override``
    * - E2
      - The change maps to 288 more cells in the cover check than planned (about
        120 gates), so the ECO's cells added or moved approach the bound of 400.

@@ -319,7 +319,9 @@ change): sections with start PRB 0, count 10, reMask 0xFFF and start PRB 2,
 count 4, reMask 0x00F, then PRBs 0 to 9 of symbol 0. This is sent in a slot
 of its own after each write below. The register is read back after each
 write, and the east port, the counters and the error capture are checked
-after the traffic.
+after the traffic. Like ``override`` it is not part of the cycle comparison
+of the two revisions, which runs revision A's runs in each revision's own
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +395,16 @@ difference between its 32 115 written PRBs and the 31 023 of the same run
 with the bit clear. In ``override_switch`` the six changes in traffic met
 26, 30, 0, 21, 5 and 70 PRBs in flight that either value could decide, and
 every one was settled by the east port, the counters or the error capture.
+
+The write rule of ``IRQ_ENABLE`` came later. With it, the same sign-off
+groups but ``design`` gave the same coverage and mutant figures, and every
+run passed in 30.9 s of simulation. No mutant of the draw falls in the new
+guard, so ``override_write`` was also run by hand, outside the repository,
+on the RTL without the guard and on three altered guards. It failed on
+each. The RTL without the guard and a guard that writes the bit only with
+bit 17 set failed at the first write of all ones, a guard that never writes
+it at the write of bit 16 alone, and one that blocks only writes with bits
+17 and 16 both set at the write of bit 17 alone.
 
 Not run for revision B: synthesis and the size of the added logic,
 simulation of the netlists, equivalence, the clock-domain crossing check of
