@@ -150,6 +150,7 @@ clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
 # sign-off command, both modes, every corner, then our own checks. It takes up to 36 GB, so only one
 # may run at a time. Every step runs, and the last line of each revision counts them. release runs
 # the sign-off command's release bars on both. signoff_timing runs slack and electrical alone.
+# SIGNOFF_JOBS sets the sign-off command's jobs alone, so that the layouts keep their thread count.
 SIGNOFF_STEPS = checks scan reset floorplan clocks
 signoff:
 	@failed=0; \
@@ -159,7 +160,7 @@ signoff:
 release: gds views gds_eco views_eco
 	@failed=0; \
 	 for config in $(SIGNOFF_CONFIG) signoff/$(DESIGN)_eco.toml; do \
-	   signoff run -j $(THREADS) $$config --release || failed=1; \
+	   signoff run -j $(SIGNOFF_JOBS) $$config --release || failed=1; \
 	 done; \
 	 test $$failed -eq 0
 signoff_revision: $(FINAL_GDS) views
@@ -243,7 +244,8 @@ image_routed:
 # layout's constraints and taps, the floorplan, and our own bench and property checks. Every step runs,
 # and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF = signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+SIGNOFF_JOBS = $(THREADS)
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 CI_STEPS = sources place equiv early floorplan scan reset lines walker gates
 ci:
 	@passed=0; failed=0; \
