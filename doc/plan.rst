@@ -300,6 +300,71 @@ Scan is full: every flop is a scan flop, and the clock gates take
 ``scan_en`` on their test enable. Setup is signed off at SS (0.63 V, 100 C)
 with 5% OCV, and hold also at FF.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode's SDC holds two case analyses (``scan_en`` and ``test_mode``, 0 in
+``func`` and 1 in ``shift``) and three pairs of path exceptions, a
+``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold`` with
+the same points. Both exceptions of a pair cover the same endpoints. The
+counts below are from the sign-off's exceptions check on revision A's final
+layout (``signoff run signoff/cuc.toml --only rtl,exceptions`` at commit
+a104a84, its SS audit of each mode). They add up to the 7 548 excepted
+endpoints of 85 606 in runs/signoff.csv, and every other endpoint is timed
+against its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pair
+     - Endpoints (each exception)
+     - What they are
+   * - ``func``
+     - from ``core_rst_n``, 1017.25 ps
+     - 2
+     - ``u_core_reset/stage1`` and the bypass input of the reset's test mux,
+       which ``test_mode`` = 0 blocks
+   * - ``func``
+     - from ``fab_rst_n``, 2500 ps
+     - 2
+     - ``u_fab_reset/stage1`` and the bypass input of its test mux
+   * - ``func``
+     - ``core_clk`` to ``fab_clk``, 2500 ps
+     - 73
+     - 32 bits of ``u_regs/ahb_hrdata`` from ``read_value`` and 23 of
+       ``u_regs/detail_captured`` from ``read_detail`` (held snapshot data),
+       and 18 first stages of synchronizers (14 interrupt events, core in
+       reset, settings loaded, two acknowledges)
+   * - ``func``
+     - ``fab_clk`` to ``core_clk``, 1017.25 ps
+     - 47
+     - 25 bits of ``u_setting_receive/captured`` from ``setting_data`` and 5
+       of ``u_read_receive/captured`` from ``read_index`` (held data), and 17
+       first stages of synchronizers (14 interrupt acknowledges, two
+       requests, the settings resend)
+   * - ``shift``
+     - from ``core_rst_n`` and ``fab_rst_n``, 10 ns
+     - 3 530
+     - every register with a reset, which both resets reach directly while
+       ``test_mode`` bypasses the synchronizers
+   * - ``shift``
+     - ``core_clk`` to ``fab_clk``, 10 ns
+     - 73
+     - the same endpoints as in ``func``
+   * - ``shift``
+     - ``fab_clk`` to ``core_clk``, 10 ns
+     - 47
+     - the same endpoints as in ``func``
+
+The check's audit lists the startpoint of every crossing endpoint, and each
+is the source that signoff/cuc.toml names for that crossing, so no path
+inside one clock is excepted. In ``func`` each reset port reaches only its
+own synchronizer. In ``shift`` the resets are held while the chains shift,
+so the 10 ns bound covers no path that shift uses. Revision B adds one
+crossing, ``u_regs/beam_override`` into ``u_override_sync/stage1``, which
+adds one endpoint to the fabric-to-core pair of each mode (7 552 in all).
+
 Scan
 ----
 
