@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// Ports of cuc_top and the symbol-memory controls, shared with the bench classes
+// Ports of cuc_top and the symbol-memory controls, shared with the bench classes. The block's
+// outputs are copies, which cuc_tb writes only when a value changes (see there).
 interface cuc_bench_if;
 
   // clocks and resets
@@ -2380,6 +2381,62 @@ module cuc_tb;
   // port trace, printed only with +trace
   wire [7:0] scan_out;
 
+  // The block's outputs drive these wires of the bench, not the interface. Each member of
+  // the interface that class code reads through its virtual interface has a trigger in the
+  // sign-off's simulator, which fires on every write to the member, changed or not, and
+  // wakes every piece of logic that reads any such member. Driven straight from the block,
+  // an output whose logic also reads a member (synthesis folds the reset bypass, core_rst_n,
+  // into sm_valid) is written again on each wake-up, fires its own trigger, and the time
+  // step never converges. The copies below write a member only when its value differs from
+  // the wire's. The test is what matters: without it, that simulator merged each copy into
+  // the block's combinational logic, run on every trigger, and the loop stayed.
+  wire         dut_cp_tready;
+  wire         dut_up_tready;
+  wire         dut_sm_valid;
+  wire [255:0] dut_sm_data;
+  wire [4:0]   dut_sm_bank;
+  wire [14:0]  dut_sm_row;
+  wire [59:0]  dut_sm_beam;
+  wire [23:0]  dut_sm_re_beam;
+  wire         dut_sm_init;
+  wire         dut_ahb_hreadyout;
+  wire         dut_ahb_hresp;
+  wire [31:0]  dut_ahb_hrdata;
+  wire         dut_ahb_irq;
+
+  always @(dut_cp_tready) if (bus.cp_tready !== dut_cp_tready) bus.cp_tready = dut_cp_tready;
+  always @(dut_up_tready) if (bus.up_tready !== dut_up_tready) bus.up_tready = dut_up_tready;
+  always @(dut_sm_valid) if (bus.sm_valid !== dut_sm_valid) bus.sm_valid = dut_sm_valid;
+  always @(dut_sm_data) if (bus.sm_data !== dut_sm_data) bus.sm_data = dut_sm_data;
+  always @(dut_sm_bank) if (bus.sm_bank !== dut_sm_bank) bus.sm_bank = dut_sm_bank;
+  always @(dut_sm_row) if (bus.sm_row !== dut_sm_row) bus.sm_row = dut_sm_row;
+  always @(dut_sm_beam) if (bus.sm_beam !== dut_sm_beam) bus.sm_beam = dut_sm_beam;
+  always @(dut_sm_re_beam) if (bus.sm_re_beam !== dut_sm_re_beam) bus.sm_re_beam = dut_sm_re_beam;
+  always @(dut_sm_init) if (bus.sm_init !== dut_sm_init) bus.sm_init = dut_sm_init;
+  always @(dut_ahb_hreadyout) if (bus.ahb_hreadyout !== dut_ahb_hreadyout) bus.ahb_hreadyout = dut_ahb_hreadyout;
+  always @(dut_ahb_hresp) if (bus.ahb_hresp !== dut_ahb_hresp) bus.ahb_hresp = dut_ahb_hresp;
+  always @(dut_ahb_hrdata) if (bus.ahb_hrdata !== dut_ahb_hrdata) bus.ahb_hrdata = dut_ahb_hrdata;
+  always @(dut_ahb_irq) if (bus.ahb_irq !== dut_ahb_irq) bus.ahb_irq = dut_ahb_irq;
+
+  // one copy of every output once time 0 has settled, for a simulator that runs the copies
+  // above only on a change of the wire: one that starts at the value it settles to makes none
+  initial begin
+    #0;
+    bus.cp_tready = dut_cp_tready;
+    bus.up_tready = dut_up_tready;
+    bus.sm_valid = dut_sm_valid;
+    bus.sm_data = dut_sm_data;
+    bus.sm_bank = dut_sm_bank;
+    bus.sm_row = dut_sm_row;
+    bus.sm_beam = dut_sm_beam;
+    bus.sm_re_beam = dut_sm_re_beam;
+    bus.sm_init = dut_sm_init;
+    bus.ahb_hreadyout = dut_ahb_hreadyout;
+    bus.ahb_hresp = dut_ahb_hresp;
+    bus.ahb_hrdata = dut_ahb_hrdata;
+    bus.ahb_irq = dut_ahb_irq;
+  end
+
   cuc_trace trace (
       .core_clk     (bus.core_clk),
       .fab_clk      (bus.fab_clk),
@@ -2398,19 +2455,19 @@ module cuc_tb;
       .ahb_hwrite   (bus.ahb_hwrite),
       .ahb_hsize    (bus.ahb_hsize),
       .ahb_hwdata   (bus.ahb_hwdata),
-      .cp_tready    (bus.cp_tready),
-      .up_tready    (bus.up_tready),
-      .sm_valid     (bus.sm_valid),
-      .sm_data      (bus.sm_data),
-      .sm_bank      (bus.sm_bank),
-      .sm_row       (bus.sm_row),
-      .sm_beam      (bus.sm_beam),
-      .sm_re_beam   (bus.sm_re_beam),
-      .sm_init      (bus.sm_init),
-      .ahb_hreadyout(bus.ahb_hreadyout),
-      .ahb_hresp    (bus.ahb_hresp),
-      .ahb_hrdata   (bus.ahb_hrdata),
-      .ahb_irq      (bus.ahb_irq),
+      .cp_tready    (dut_cp_tready),
+      .up_tready    (dut_up_tready),
+      .sm_valid     (dut_sm_valid),
+      .sm_data      (dut_sm_data),
+      .sm_bank      (dut_sm_bank),
+      .sm_row       (dut_sm_row),
+      .sm_beam      (dut_sm_beam),
+      .sm_re_beam   (dut_sm_re_beam),
+      .sm_init      (dut_sm_init),
+      .ahb_hreadyout(dut_ahb_hreadyout),
+      .ahb_hresp    (dut_ahb_hresp),
+      .ahb_hrdata   (dut_ahb_hrdata),
+      .ahb_irq      (dut_ahb_irq),
       .scan_out     (scan_out)
   );
 
@@ -2420,32 +2477,32 @@ module cuc_tb;
       .fab_clk      (bus.fab_clk),
       .fab_rst_n    (bus.fab_rst_n),
       .cp_tvalid    (bus.cp_tvalid),
-      .cp_tready    (bus.cp_tready),
+      .cp_tready    (dut_cp_tready),
       .cp_tdata     (bus.cp_tdata),
       .up_tvalid    (bus.up_tvalid),
-      .up_tready    (bus.up_tready),
+      .up_tready    (dut_up_tready),
       .up_tdata     (bus.up_tdata),
       .up_tuser     (bus.up_tuser),
       .up_tlast     (bus.up_tlast),
-      .sm_valid     (bus.sm_valid),
-      .sm_data      (bus.sm_data),
-      .sm_bank      (bus.sm_bank),
-      .sm_row       (bus.sm_row),
-      .sm_beam      (bus.sm_beam),
-      .sm_re_beam   (bus.sm_re_beam),
+      .sm_valid     (dut_sm_valid),
+      .sm_data      (dut_sm_data),
+      .sm_bank      (dut_sm_bank),
+      .sm_row       (dut_sm_row),
+      .sm_beam      (dut_sm_beam),
+      .sm_re_beam   (dut_sm_re_beam),
       .sm_credit    (bus.sm_credit),
-      .sm_init      (bus.sm_init),
+      .sm_init      (dut_sm_init),
       .ahb_hsel     (bus.ahb_hsel),
       .ahb_haddr    (bus.ahb_haddr),
       .ahb_htrans   (bus.ahb_htrans),
       .ahb_hwrite   (bus.ahb_hwrite),
       .ahb_hsize    (bus.ahb_hsize),
       .ahb_hwdata   (bus.ahb_hwdata),
-      .ahb_hready   (bus.ahb_hreadyout),
-      .ahb_hreadyout(bus.ahb_hreadyout),
-      .ahb_hresp    (bus.ahb_hresp),
-      .ahb_hrdata   (bus.ahb_hrdata),
-      .ahb_irq      (bus.ahb_irq),
+      .ahb_hready   (dut_ahb_hreadyout),
+      .ahb_hreadyout(dut_ahb_hreadyout),
+      .ahb_hresp    (dut_ahb_hresp),
+      .ahb_hrdata   (dut_ahb_hrdata),
+      .ahb_irq      (dut_ahb_irq),
       .test_mode    (1'b0),
       .scan_en      (1'b0),
       .scan_in      (8'd0),
