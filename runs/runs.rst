@@ -134,4 +134,5 @@ hand.
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
-<views-spef.rst>`_.
+<views-spef.rst>`_. So has the sign-off's gate-level check of revision B's
+synthesized netlist: `the loop at time 0 <gatesim-loop.rst>`_.
