@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// Ports of cuc_top and the symbol-memory controls, shared with the bench classes. The block's
-// outputs are copies, which cuc_tb writes only when a value changes (see there).
+// Ports of cuc_top and the symbol-memory controls, shared with the bench classes
 interface cuc_bench_if;
 
   // clocks and resets
@@ -2381,15 +2380,10 @@ module cuc_tb;
   // port trace, printed only with +trace
   wire [7:0] scan_out;
 
-  // The block's outputs drive these wires of the bench, not the interface. Each member of
-  // the interface that class code reads through its virtual interface has a trigger in the
-  // sign-off's simulator, which fires on every write to the member, changed or not, and
-  // wakes every piece of logic that reads any such member. Driven straight from the block,
-  // an output whose logic also reads a member (synthesis folds the reset bypass, core_rst_n,
-  // into sm_valid) is written again on each wake-up, fires its own trigger, and the time
-  // step never converges. The copies below write a member only when its value differs from
-  // the wire's. The test is what matters: without it, that simulator merged each copy into
-  // the block's combinational logic, run on every trigger, and the loop stayed.
+  // Block outputs reach the interface only through copies that write a member when its value
+  // changes. Some simulators fire a member's trigger on every write, changed or not, and an
+  // output whose logic reads another member (synthesis can fold core_rst_n into sm_valid)
+  // then never lets time 0 settle.
   wire         dut_cp_tready;
   wire         dut_up_tready;
   wire         dut_sm_valid;
@@ -2418,8 +2412,7 @@ module cuc_tb;
   always @(dut_ahb_hrdata) if (bus.ahb_hrdata !== dut_ahb_hrdata) bus.ahb_hrdata = dut_ahb_hrdata;
   always @(dut_ahb_irq) if (bus.ahb_irq !== dut_ahb_irq) bus.ahb_irq = dut_ahb_irq;
 
-  // one copy of every output once time 0 has settled, for a simulator that runs the copies
-  // above only on a change of the wire: one that starts at the value it settles to makes none
+  // first copy, for wires that settle at time 0 without a change
   initial begin
     #0;
     bus.cp_tready = dut_cp_tready;

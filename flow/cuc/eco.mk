@@ -59,9 +59,9 @@ signoff_eco: gds_eco views_eco
 	  RESET_RTL="$$(echo $(ECO_SOURCES)/rtl/*.v)"
 .PHONY: signoff_eco
 
-# Every bench run of revision B on its synthesized netlist in our own simulator. It stands in for
-# the sign-off's gate-level runs of that netlist, which stop on a zero-delay scheduling limit of the
-# sign-off's simulator (signoff/pending). GATE_NETLIST can point it at another netlist.
+# Every bench run of revision B on its synthesized netlist in our own simulator, in a minute, so that
+# each landing runs the change at gate level; the sign-off's own gate-level runs come only with make
+# signoff. GATE_NETLIST can point it at another netlist.
 GATE_NETLIST ?= $(ECO_SYNTH)
 gate_bench_eco: eco_synth
 	@python3 scripts/gate_bench.py --design designs/$(DESIGN)_eco.json --netlist $(GATE_NETLIST) \
