@@ -186,6 +186,114 @@ netlist of revision B in the project's simulator, with the kit's cell models,
 and all 12 passed in 34 s. On revision A's synthesized netlist the same
 target failed 9 of the 12 runs, all those with the bit set, as it must.
 
+The loop was later found in the testbench's connection to the block, not
+in the simulator alone, and a change of the testbench removed it (`the loop
+at time 0 <gatesim-loop.rst>`_). The pending row is gone, and ``make
+gate_bench_eco`` stays in ``make ci`` as the landing's own gate-level run of
+the change.
+
+The write guard of release 1.1
+------------------------------
+
+Review finding E1 (doc/design_review.rst) asked that an all-ones write to
+``IRQ_ENABLE`` never turn the override on. Revision B now takes bit 16 only
+from a write with bit 17 at 0 (the late change's specification, Register).
+In the RTL this is one term on the enable of the override flop's input mux
+in ``cuc_regs``. Synthesis of the changed RTL gave 75 276 cells against
+76 795 before, since it restructures other logic from one run to the next,
+while the override flop's input logic is 4 cells in both.
+
+``make eco`` on revision A's database, rebuilt by the unchanged stages, gave
+the figures below. The setup and hold lines are the flow's estimate in the
+ECO session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0bca81b
+     - b795168
+   * - Patch points
+     - 26
+     - 26
+   * - Gates copied, new flops
+     - 358, 3
+     - 360, 3
+   * - Fanout, repair and hold cells
+     - 0, 16, 0
+     - 0, 15, 2 (the 6 fanout buffers removed by the repair)
+   * - Cells added (ECO summary)
+     - 377
+     - 380
+   * - Cells removed
+     - 91
+     - 91
+   * - Nets rerouted (ECO summary)
+     - 743
+     - 588
+   * - Setup at SS, placement estimate
+     - -164.2 ps before the repair, +4.1 ps after
+     - -166.3 ps before the repair, +4.1 ps after
+   * - Hold at FF, placement estimate
+     - +20.0 ps
+     - +20.0 ps
+
+The detailed router finished with 0 violations and the antenna check found
+none. The new flops joined ``clknet_leaf_12_fab_clk``,
+``clknet_leaf_105_core_clk`` and ``clknet_leaf_302_core_clk``. ``make
+equiv_eco`` proved the routed netlist equivalent to the changed RTL, with the
+22 macros compared at their pins (29 s at 4 threads).
+
+``make signoff`` from a clean clone of commit b795168 (run rel11, 4 layout
+threads, 8 sign-off jobs) rebuilt revision A and this ECO, and wrote a DEF
+with the SHA-256 of the one above (``bad12eed...f287``). Its sign-off of
+revision B took 45 minutes::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed, 2230 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cuc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (eco1)
+     - Release 1.1 (rel11)
+   * - Setup at SS, func
+     - +29.0 ps
+     - +29.0 ps
+   * - Hold at FF
+     - +8.2 ps
+     - +8.6 ps
+   * - Static drop, VDD and VSS
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+   * - Power
+     - 161.7 mW
+     - 161.7 mW
+   * - Wire length
+     - 992 663 um
+     - 992 730 um
+   * - Synthesized cells
+     - 76 773
+     - 75 254
+   * - ECO cells added and moved (goal at most 400)
+     - 377
+     - 380
+   * - Gate-level runs, synthesized and routed netlists
+     - 12 of 24 (every synthesized-netlist run stopped at time 0)
+     - 24 of 24
+   * - Active window's own paths at SS (``make loop_report``)
+     - +44.1 ps
+     - +31.4 ps, into ``w_re_beam[0]``
+
+The window's worst path lost 12.7 ps, on the same endpoint through the new
+beam choice, still short of the plan's 100 ps. Our own scan shift,
+four-state reset, floorplan and clock checks passed on revision B in the
+same run.
+
 Not covered
 -----------
 
