@@ -380,7 +380,7 @@ this section, gave:
 The two survivors are mutants 16 and 24 of revision A, the read enable of
 the first delay-line register file and a term of lane 7's final rank, for
 the reasons that the README gives. No mutant of this draw falls in the
-changed logic, so the testbench was also run by hand on four altered copies
+changed logic, so the testbench was also run on four altered copies
 of the RTL, outside the repository. It failed on each: revision A's RTL
 (``override``, ``override_switch``, ``random`` and ``drops`` with the bit
 set), a copy in which the earlier arrival order wins (``override``,
@@ -399,9 +399,8 @@ every one was settled by the east port, the counters or the error capture.
 The write rule of ``IRQ_ENABLE`` came later. With it, the same sign-off
 groups but ``design`` gave the same coverage and mutant figures, and every
 run passed in 30.9 s of simulation. No mutant of the draw falls in the new
-guard, so ``override_write`` was also run by hand, outside the repository,
-on the RTL without the guard and on three altered guards. It failed on
-each. The RTL without the guard and a guard that writes the bit only with
+guard, so ``override_write`` was also run on scratch copies of the RTL
+without the guard and with three altered guards. It failed on each. The RTL without the guard and a guard that writes the bit only with
 bit 17 set failed at the first write of all ones, a guard that never writes
 it at the write of bit 16 alone, and one that blocks only writes with bits
 17 and 16 both set at the write of bit 17 alone.

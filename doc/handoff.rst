@@ -276,12 +276,15 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - ``6c668e8f92cb813980f31c90425d1fec930fb34e3fc7b7824d953089dcb4b0b0``
+     - ``255a47b284c67cb336bf7da43fc0c612317ac726cdfe9e0b68966178b721a9a4``
    * - B
      - ``build/cuc_eco/final.gds``
-     - ``cff37749f3948d67797f04e1bbb05ddc05d555d6411f52d7b234fd21ea151cbb``
+     - ``0320403677633cb9572728c8c9f74959bee6120c9adf34896458df539ac4e9e6``
 
-Each value is the SHA-256 of the file that the release runs of release 1.0
-judged (README, Release 1.0). The GDS writer stores the time of writing, so
-a GDS built again from the same DEF has the same shapes but another
-checksum.
+Each value is the SHA-256 of the file that ``make signoff`` and ``make
+release`` of release 1.1 judged (run rel11, from a clean clone of commit
+b795168; README, Release 1.1). The GDS is written without the time of
+writing, so a build from the same sources gives the same file. A working
+build wrote revision A's GDS twice from one DEF (commit a104a84) and revision
+B's once (commit 26bfa10), and all three have the checksums of the files
+that run rel11 built in its clean clone.

@@ -158,7 +158,7 @@ through the new beam choice, against +49.9 ps in revision A. Both miss the
 plan's 100 ps. The window's cell list in that report leaves out the change's
 gates, which carry the ECO's names. Our own scan shift (8 chains, the three
 new flops in them), four-state reset, floorplan and clock checks passed on
-revision B (``make signoff_eco`` steps, run by hand on this layout).
+revision B (``make signoff_eco`` steps, run one by one on this layout).
 
 ``record`` failed because runs/signoff.csv had no row of revision B. A
 second whole run with ``--record`` (from commit d693c06, 74 minutes) wrote
