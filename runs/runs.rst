@@ -131,6 +131,26 @@ hand.
      - 0
      - 28 162
      - `ECO on the routed database <eco-layout.rst>`_
+   * - rel11 (revision A)
+     - b795168
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, own checks 5 of 5
+     - +29.0
+     - 0
+     - +7.3
+     - as run8
+     - 0
+     - 28 133
+     - README, Release 1.1
+   * - rel11 (revision B)
+     - b795168
+     - the ECO with the write guard, in the same run: SIGNOFF PASS, own checks 5 of 5
+     - +29.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 28 162
+     - `ECO on the routed database <eco-layout.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
