@@ -16,17 +16,17 @@ cuc,timed_endpoints,85606
 cuc,wire_length_um,989324
 cuc_eco,bench_cycles,164978
 cuc_eco,bench_prb_rate_mps,939.4
-cuc_eco,cell_area_um2,14585
+cuc_eco,cell_area_um2,14585.3
 cuc_eco,core_area_um2,51859.7
 cuc_eco,die_area_um2,53888.1
-cuc_eco,eco_cells,377
+cuc_eco,eco_cells,380
 cuc_eco,excepted_endpoints,7552
 cuc_eco,exceptions,18
-cuc_eco,hold_slack_ns,0.008216
+cuc_eco,hold_slack_ns,0.008614
 cuc_eco,max_delays_ns,13.5173
 cuc_eco,period_ns,1.01725
 cuc_eco,power_mw,161.661
-cuc_eco,setup_slack_ns,0.028989
-cuc_eco,synth_cells,76773
+cuc_eco,setup_slack_ns,0.028998
+cuc_eco,synth_cells,75254
 cuc_eco,timed_endpoints,85618
-cuc_eco,wire_length_um,992663
+cuc_eco,wire_length_um,992730
