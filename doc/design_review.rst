@@ -149,7 +149,7 @@ section of a tree has its own number.
        and using the complement for the reverse maps to 59 cells fewer and was
        not made, since the RTL and its tests were fixed before the ECO ran.
        The ECO patches the overlap condition once instead of each output bit,
-       and adds 377 cells (runs/eco-layout.rst).
+       and adds 377 cells, 380 with the write guard of E1 (runs/eco-layout.rst).
      - sign-off goal ``eco_cells`` of ``signoff/cuc_eco.toml``
    * - E3
      - doc/eco.rst said that a cover check usually comes 11 or more cycles
