@@ -133,7 +133,7 @@ hand.
      - `ECO on the routed database <eco-layout.rst>`_
    * - rel11 (revision A)
      - b795168
-     - ``make signoff`` from a clean clone: SIGNOFF PASS, own checks 5 of 5
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, own checks 5 of 5; ``make release``: SIGNOFF PASS
      - +29.0
      - 0
      - +7.3
@@ -143,7 +143,7 @@ hand.
      - README, Release 1.1
    * - rel11 (revision B)
      - b795168
-     - the ECO with the write guard, in the same run: SIGNOFF PASS, own checks 5 of 5
+     - the ECO with the write guard, in the same run: SIGNOFF PASS, own checks 5 of 5; ``make release``: SIGNOFF PASS
      - +29.0
      - 0
      - +8.6
