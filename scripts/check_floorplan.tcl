@@ -252,6 +252,40 @@ foreach port [$block getBTerms] {
 }
 result [expr {![llength $misplaced]}] pins "[llength [$block getBTerms]] ports, misplaced: [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : {none}}]"
 
+# pins: each interface in one run on its side, with no gap wider than PIN_GROUP_GAP
+set scattered {}
+foreach pattern $::env(PIN_GROUPS) {
+    set positions {}
+    foreach port [$block getBTerms] {
+        if {![string match $pattern [$port getName]]} {
+            continue
+        }
+        set box [$port getBBox]
+        if {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]} {
+            lappend positions [list [microns [$box yCenter]] [$port getName]]
+        } else {
+            lappend positions [list [microns [$box xCenter]] [$port getName]]
+        }
+    }
+    if {![llength $positions]} {
+        lappend scattered "$pattern: no port"
+        continue
+    }
+    set positions [lsort -real -index 0 $positions]
+    set widest 0
+    foreach before [lrange $positions 0 end-1] after [lrange $positions 1 end] {
+        set gap [expr {[lindex $after 0] - [lindex $before 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set between "[lindex $before 1] and [lindex $after 1]"
+        }
+    }
+    if {$widest > $::env(PIN_GROUP_GAP)} {
+        lappend scattered [format "%s: %.1f um between %s" $pattern $widest $between]
+    }
+}
+result [expr {![llength $scattered]}] pin_groups "[llength $::env(PIN_GROUPS)] interfaces, gaps over $::env(PIN_GROUP_GAP) um: [expr {[llength $scattered] ? $scattered : {none}}]"
+
 # routing layers against the limits
 set limits [open $::env(LIMITS_FILE)]
 set top_layer ""
