@@ -339,6 +339,28 @@ power_sources: $(pdn_STAMP)
 	  $(PNR) scripts/power_sources.tcl
 .PHONY: power_sources
 
+# Where the workload power and the routed cells go, by class, unit and clock, on the final layout
+# and the sign-off's power run of it. The settings file holds the macro power that the sign-off adds.
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)
+SIGNOFF_LIMITS ?= signoff/$(DESIGN).limits.toml
+CELL_SPLIT_UNITS = u_checker u_builder
+cell_report:
+	@for input in $(BUILD_DIR)/final.odb $(SIGNOFF_REPORT)/power/instances.tsv $(SIGNOFF_REPORT)/activity/activity.tcl \
+	   $(SIGNOFF_LIMITS); do \
+	   test -s $$input || { echo "cell_report: $$input is missing or empty"; exit 1; }; \
+	 done
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/cell_classes.tsv $(REPORT_DIR)/power_split.txt
+	@IN_DB=$(BUILD_DIR)/final.odb CELL_TSV=$(REPORT_DIR)/cell_classes.tsv CELL_SPLIT_UNITS="$(CELL_SPLIT_UNITS)" \
+	  $(PNR) scripts/cell_classes.tcl > $(REPORT_DIR)/cell_classes.log 2>&1 \
+	  || { tail -5 $(REPORT_DIR)/cell_classes.log; exit 1; }
+	@grep -q '^cell_classes: [0-9]* instances' $(REPORT_DIR)/cell_classes.log \
+	  || { echo "cell_report: the classes did not finish, see $(REPORT_DIR)/cell_classes.log"; exit 1; }
+	@python3 scripts/power_split.py --cells $(REPORT_DIR)/cell_classes.tsv --power $(SIGNOFF_REPORT)/power/instances.tsv \
+	  --activity $(SIGNOFF_REPORT)/activity/activity.tcl --macro-power $(SIGNOFF_LIMITS) --output $(REPORT_DIR)/power_split.txt
+	@echo "cell_report: $(REPORT_DIR)/cell_classes.tsv, $(REPORT_DIR)/power_split.txt"
+.PHONY: cell_report
+
 # Revision B, the late change: the patches in eco/ applied to a copy of rtl/, model/ and tb/ under
 # build/cuc_eco/src, so that the frozen sources and their database stay as they are. The copy is
 # made again on every call.
