@@ -186,7 +186,7 @@ signoff_floorplan:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
 signoff_clocks: clock_check
 
-.PHONY: place route checks equiv equiv_netlist check image ci versions clean gds views clock_check signoff signoff_revision release signoff_timing
+.PHONY: place route checks equiv equiv_netlist check image image_routed layout_picture ci versions clean gds views clock_check signoff signoff_revision release signoff_timing
 place: detail_place checks
 route: final
 
@@ -239,6 +239,12 @@ image: $(detail_place_STAMP)
 ROUTED_IMAGE ?= doc/$(DESIGN)_routed.png
 image_routed:
 	QT_QPA_PLATFORM=offscreen IN_DEF=$(BUILD_DIR)/final.def IMAGE=$(ROUTED_IMAGE) $(OPENROAD) $(FLOW_LIB)/image_routed.tcl
+
+# The README's picture: outline, macros, keep-out and the pins coloured by interface
+LAYOUT_PICTURE ?= doc/$(DESIGN)_layout_small.png
+layout_picture:
+	python3 scripts/layout_picture.py --def $(BUILD_DIR)/final.def --lef $(MACRO_LEFS) --core-margin $(CORE_MARGIN) \
+	  --out $(LAYOUT_PICTURE)
 
 # Landing checks: sources with coverage, the flow through placement with its checks, equivalence, the placed
 # layout's constraints and taps, the floorplan, and our own bench and property checks. Every step runs,
