@@ -379,9 +379,9 @@ this section, gave:
 
 The two survivors are mutants 16 and 24 of revision A, the read enable of
 the first delay-line register file and a term of lane 7's final rank, for
-the reasons that the README gives. No mutant of this draw falls in the
-changed logic, so the testbench was also run on four altered copies
-of the RTL, outside the repository. It failed on each: revision A's RTL
+the reasons in the run record Mutants 16 and 24. No mutant of this draw
+falls in the changed logic, so the testbench was also run on four altered
+copies of the RTL, outside the repository. It failed on each: revision A's RTL
 (``override``, ``override_switch``, ``random`` and ``drops`` with the bit
 set), a copy in which the earlier arrival order wins (``override``,
 ``random``), one that still drops an overlap with the bit set

@@ -283,7 +283,7 @@ GDS checksums
 
 Each value is the SHA-256 of the file that ``make signoff`` and ``make
 release`` of release 1.1 judged (run rel11, from a clean clone of commit
-b795168; README, Release 1.1). The GDS is written without the time of
+b795168; Releases, Release 1.1). The GDS is written without the time of
 writing, so a build from the same sources gives the same file. A working
 build wrote revision A's GDS twice from one DEF (commit a104a84) and revision
 B's once (commit 26bfa10), and all three have the checksums of the files

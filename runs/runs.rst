@@ -120,7 +120,7 @@ hand.
      - as run8
      - 0
      - 28 133
-     - README, Release 1.0
+     - Releases, Release 1.0
    * - eco1 (revision B)
      - 6239166
      - ECO on run8, sign-off ``--release``
@@ -140,7 +140,7 @@ hand.
      - as run8
      - 0
      - 28 133
-     - README, Release 1.1
+     - Releases, Release 1.1
    * - rel11 (revision B)
      - b795168
      - the ECO with the write guard, in the same run: SIGNOFF PASS, own checks 5 of 5; ``make release``: SIGNOFF PASS

@@ -1,0 +1,246 @@
+Releases
+========
+
+A release of Machakos-CUC is a tagged commit of this repository. Each note
+below keeps what the release delivered, the runs that judged it and what was
+open at the time, newest first.
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It delivers both revisions
+signed off at the release bars. Revision B takes the beam override bit only
+from a write of ``IRQ_ENABLE`` with bit 17 at 0 (review finding E1), its
+synthesized netlist passes the sign-off's gate-level runs after a change of
+the testbench's connection to the block, and the GDS is written without the
+time of writing, so its checksum repeats.
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran once from a clean clone of
+commit b795168, with an empty build folder (run rel11, 111 minutes, at most
+28 GB in use on the machine). It built both revisions to the GDS, the ECO
+included, and ended with SIGNOFF PASS for revision A (29 passed, 5 not
+applicable) and for revision B (30 passed, 4 not applicable), each with all
+5 of our own checks passing. Our own scan shift, four-state reset, floorplan
+and clock checks passed on both. ``make release`` then ran on the same build
+and gave SIGNOFF PASS for revision A (29 passed) and revision B (30 passed),
+98 minutes for both. The figures of revision A equal the recorded ones of
+run8. Revision B's figures that the change moved were recorded again
+(commit 9e04461): ECO cells 377 to 380, synthesized cells 76 773 to 75 254,
+hold +8.2 to +8.6 ps, setup and wire length by less than 0.1%. The GDS
+checksums of both revisions from run rel11 are in the hand-off (GDS
+checksums), revision A ``255a47b2...a9a4`` and revision B
+``03204036...e9e6``.
+
+State of the design
+~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5e987ef. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline was derived at freeze from 52% utilization at start: the die is
+284.31 x 189.54 um (53 888 um2), the core 279.99 x 185.22 um (the plan,
+Floorplan).
+
+Revision A, the frozen design, is routed on that outline at the real clock,
+with scan, clock trees, hold repair, fill and a merged GDS. The scan chains
+are stitched again by clock leaf after the tree, which took the hold buffers
+from 14 229 to 4 509 (run record *Hold repair at its cause, and the active
+window's region*). Its layout is that of run8 (commit 0550ac9), which the
+release 1.1 run rebuilt from the stages with every recorded figure
+unchanged.
+
+Revision B, the late change, is specified (the late change's
+specification), reviewed (the design review), tested on its own bench and
+compared with revision A cycle by cycle, and by transactions in the one run
+where it falls behind A for want of a credit (run record *Cycle comparison
+of revisions A and B*). Since release 1.1 it takes the override bit only
+from a write with bit 17 at 0, so an all-ones write to ``IRQ_ENABLE``
+leaves the override as it was (review finding E1, closed). ``make eco``
+makes it from revision A's routed database: 380 cells added, none moved,
+against the bound of 400, and its routed netlist is proved equivalent to the
+changed RTL (run record *The late change on the routed database*). The
+sign-off's gate-level runs of its synthesized netlist, which stopped at time
+0 in release 1.0, pass since the testbench writes the block's outputs into
+its interface only on a change (run record *Gate-level runs of revision B:
+the loop at time 0*).
+
+Targets at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+     - Run, commit
+   * - Core clock at SS, routed
+     - setup slack at least 0
+     - +29.0 ps (sign-off), hold +7.3 ps at FF in both modes
+     - rel11, b795168 (as run8)
+   * - Active window's own paths, routed
+     - +100 ps
+     - +49.9 ps at SS on the sign-off's parasitics (missed); revision B +31.4 ps
+     - rel11, b795168
+   * - Cells
+     - about 50 000 in the specification, corrected to 75 500 by the first
+       synthesis at N_SECTIONS = 24 (run record *Choice of N_SECTIONS*); at
+       most 100 000
+     - 75 512 synthesized, 89 197 routed without taps and fill
+     - run8, 0550ac9; rel11 synthesized the same
+   * - N_SECTIONS
+     - 24 to 32, nearest 50 000 cells
+     - 24
+     - synth-n24
+   * - SLVT share
+     - at most 25%
+     - 4.9%
+     - run8, 0550ac9
+   * - Utilization at start
+     - 52%
+     - 52.03% (die 284.31 x 189.54 um)
+     - run8, 0550ac9
+   * - Static drop
+     - at most 3% on each rail
+     - 2.27% VDD, 2.22% VSS, in both revisions
+     - rel11, b795168
+   * - Late change as an ECO, revision B
+     - at most 400 cells added or moved
+     - 380 added, 0 moved, 91 removed (sign-off frozen check)
+     - rel11, b795168
+   * - Revision B at SS and FF, routed
+     - setup and hold slack at least 0
+     - +29.0 ps setup, +8.6 ps hold
+     - rel11, b795168
+   * - Sustained U-plane rate
+     - at least 890 M PRB/s
+     - 939.4 M PRB/s
+     - bench ``workload``, 8bd8f7f
+   * - Section header to first PRB east
+     - at most 19 cycles
+     - 15 in ``workload``, 18 in ``random``, asserted on every section of every run
+     - bench, 8bd8f7f
+
+Open items are listed in signoff/pending, which is empty at release 1.1.
+
+Deliverables
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Made by
+   * - Revision A's GDS
+     - build/cuc/final.gds
+     - ``make gds``
+   * - Revision B's GDS
+     - build/cuc_eco/final.gds
+     - ``make gds_eco``
+   * - Hand-off views of both revisions
+     - build/cuc/views, build/cuc_eco/views (the hand-off, Views)
+     - ``make views``, ``make views_eco``
+   * - The ECO script
+     - flow/cuc/eco.tcl, scripts/eco_patch.py, flow/cuc/eco.mk
+     - ``make eco`` (run record *The late change on the routed database*)
+   * - Cycle comparisons of A and B
+     - scripts/compare_revisions.py, tb/cuc_trace.sv, tb/cuc_replay_tb.sv
+     - ``make compare``, ``compare_fault``, ``compare_lag_fault`` (run record
+       *Cycle comparison of revisions A and B*)
+   * - Equivalence of revision B
+     - build/cuc_eco/equiv/report.json, excerpt in tools/excerpts/equiv_eco.txt
+     - ``make equiv_eco``
+
+None of the built files is committed. The SHA-256 of both GDS files is in
+the hand-off (GDS checksums).
+
+Known weaknesses at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off's draw survive every bench run. Each now has a
+check of our own that runs in ``make ci``, but neither can count in the
+sign-off's mutants check, so both are still listed there as survivors.
+Neither was changed in the RTL. The runs are in the run record *Mutants 16
+and 24*.
+
+* Mutant 24 holds one term of lane 7's final rank in the tree walker at 0.
+  Lane 7 is the last lane of a tree row, so it is always in the row's last
+  start group, which closes only on a walk's last row. The final rank only
+  chooses the known ends for the next row, and no row reads known ends that
+  a last row wrote, since a new walk starts from cleared ones. ``make
+  walker_props`` proves this on the walker from rtl/ alone, with the tree
+  banks' read data free: lane 7 is closed only on a last row, a walk's first
+  row reads zero known ends, and every later row directly follows a row that
+  was not a last one. The proof took 7 s on commit d105382, and both control
+  properties of the job failed as they must. That the final rank reaches
+  the outputs only through those known ends is read from the RTL, not
+  proved.
+* Mutant 16 holds the read enable of the delay-line register file
+  ``g_line[0]`` at 1. Its read data is captured only when ``cover_valid`` is
+  high, which is always the previous cycle's ``line_read_q``, so every
+  captured word comes from the same read in both versions and no port shows
+  the extra reads. ``make line-reads`` runs the bench with a check bound into
+  the register files that fails on a read of a word already read or never
+  written. It passes all twelve runs on the RTL and fails all twelve on a
+  copy with the mutant, at 4.6 ns. The sign-off's bench may not reach inside
+  the design (its design check failed with the check in the bench), so the
+  check stays out of it.
+
+The active window's own worst path has +49.9 ps at SS on the sign-off's
+parasitics in run8, half the 100 ps that the plan keeps for the late change
+(run record *Hold repair at its cause, and the active window's region*).
+
+Revision B's window paths are +31.4 ps at SS on the parasitics of its
+release 1.1 sign-off (+44.1 ps in release 1.0), through the new beam choice
+into ``w_re_beam[0]``, also short of the plan's 100 ps (run record *The late
+change on the routed database*). Revision A's +49.9 ps is unchanged on the
+release 1.1 run's parasitics.
+
+The sign-off's rtl check proves 20 315 of revision A's 20 345 registers'
+next states equal to the RTL. The other 30 compare points rest on its 64
+random runs of 20 000 cycles, which found no difference:
+``close_allocated[8:4]`` and ``close_sum_q[8:4]`` of the tree walker
+(``u_checker.u_walker``), and ``enter_to[15:0]`` and ``fallen[3:0]`` of the
+active window (``u_checker.u_window``). In revision B the same registers and
+bit 3 of the two walker counts are left, 32 points of 63 369 (release 1.1
+run, both at commit b795168). Our own equivalence step (``make
+equiv_netlist EQUIV_DB=build/cuc/final.odb``, 29 s at commit a104a84, and
+``make equiv_eco`` for revision B) proves all 399 outputs and 1 926 macro
+input pins of the routed netlist equal to the RTL's, with the registers free
+rather than paired. It covers these registers through what they drive at the
+outputs and macro pins, but does not prove their next states one by one.
+
+The write guard of review finding E1 looks at bit 17 alone. A write that
+breaks the reserved-bit rule with bit 17 at 0 (0xFFFDFFFF, say) still writes
+the override bit, and the late change's specification says so (Register).
+Its directed case, ``override_write``, ends the ``override`` run rather than
+being a run of its own, since the sign-off allows twelve bench runs and
+revision B has twelve. ``+test=override_write`` runs it alone.
+
+The ECO's patch generator chooses by random simulation and proves nothing by
+itself. The equivalence step and the sign-off's equiv check stand for it. In
+the cycle comparison with the bit set, the credit rule accepted every later
+write in the one lagging run, since revision B held fewer credits in all of
+its cycles after the lag (run record *Cycle comparison of revisions A and
+B*).
+
+The sign-off's DRC deck runs on a draw of the die's windows (111 of 551 in
+run7), so the rest of the die goes unchecked by the deck in any one run.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``. It delivers revision A, signed
+off at the release bars (SIGNOFF PASS, release run from commit 6239166), and
+revision B with its one open item. The sign-off's release run of revision B
+(from commit c229566) ended with SIGNOFF FAIL, on ``gatesim`` of the
+synthesized netlist, a tool item in signoff/pending with our own gate-level
+runs standing in, and on ``record``, since recorded (SIGNOFF OPEN from
+commit d693c06). Revision B is therefore not signed off at the release
+bars. Both GDS files, their checksums and the hand-off views are described
+in the hand-off. ``make signoff`` runs both revisions, but it was not run
+end to end from a clean checkout for this release. Revision A's figures
+come from run8 and its release run (run8 release in the runs table), and
+revision B's sign-off and own checks were run one by one on the layout that
+``make eco`` rebuilds exactly (run record *The late change on the routed
+database*, run eco1).
