@@ -38,30 +38,31 @@ The RTL is frozen at commit 5e987ef. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline was derived at freeze from 52% utilization at start: the die is
 284.31 x 189.54 um (53 888 um2), the core 279.99 x 185.22 um (the plan,
-Floorplan).
+Floorplan). The picture doc/cuc_placed.png shows the placed layout of run7
+(commit 162d038) on that outline.
 
 Revision A, the frozen design, is routed on that outline at the real clock,
-with scan, clock trees, hold repair, fill and a merged GDS. The scan chains
-are stitched again by clock leaf after the tree, which took the hold buffers
-from 14 229 to 4 509 (run record *Hold repair at its cause, and the active
-window's region*). Its layout is that of run8 (commit 0550ac9), which the
-release 1.1 run rebuilt from the stages with every recorded figure
-unchanged.
+with scan, clock trees, hold repair, fill and a merged GDS (picture
+doc/cuc_routed.png). The scan chains are stitched again by clock leaf after
+the tree, which took the hold buffers from 14 229 to 4 509 (run record *Hold
+repair at its cause, and the active window's region*). Its layout is that of
+run8 (commit 0550ac9), which the release 1.1 run rebuilt from the stages
+with every recorded figure unchanged.
 
-Revision B, the late change, is specified (the late change's
-specification), reviewed (the design review), tested on its own bench and
-compared with revision A cycle by cycle, and by transactions in the one run
-where it falls behind A for want of a credit (run record *Cycle comparison
-of revisions A and B*). Since release 1.1 it takes the override bit only
-from a write with bit 17 at 0, so an all-ones write to ``IRQ_ENABLE``
-leaves the override as it was (review finding E1, closed). ``make eco``
-makes it from revision A's routed database: 380 cells added, none moved,
-against the bound of 400, and its routed netlist is proved equivalent to the
-changed RTL (run record *The late change on the routed database*). The
-sign-off's gate-level runs of its synthesized netlist, which stopped at time
-0 in release 1.0, pass since the testbench writes the block's outputs into
-its interface only on a change (run record *Gate-level runs of revision B:
-the loop at time 0*).
+Revision B, the late change, is specified (the late change's specification),
+reviewed (the design review), tested on its own bench and compared with
+revision A cycle by cycle, and by transactions in the one run where it falls
+behind A for want of a credit (run record *Cycle comparison of revisions A
+and B*). Since release 1.1 it takes the override bit only from a write with
+bit 17 at 0, so an all-ones write to ``IRQ_ENABLE`` leaves the override as
+it was (review finding E1, closed). ``make eco`` makes it from revision A's
+routed database: 380 cells added, none moved, against the bound of 400, and
+its routed netlist is proved equivalent to the changed RTL (run record *The
+late change on the routed database*, pictures doc/cuc_eco_cells.svg and
+doc/cuc_eco_routed.png). The sign-off's gate-level runs of its synthesized
+netlist, which stopped at time 0 in release 1.0, pass since the testbench
+writes the block's outputs into its interface only on a change (run record
+*Gate-level runs of revision B: the loop at time 0*).
 
 Targets at release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
