@@ -55,29 +55,9 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
     dict set tails $index $tail
 }
 
-# Scan flops grouped by the leaf net at their clock pins, each leaf with its clock and centre
-set leaf_flops {}
-foreach inst [$block getInsts] {
-    if {[string match $::env(SCAN_FLOP_PREFIX)* [[$inst getMaster] getName]]} {
-        dict lappend leaf_flops [[$inst findITerm CLK] getNet] $inst
-    }
-}
-set domains {}
-dict for {leaf flops} $leaf_flops {
-    set x 0
-    set y 0
-    foreach flop $flops {
-        lassign [centre $flop] flop_x flop_y
-        incr x $flop_x
-        incr y $flop_y
-    }
-    set count [llength $flops]
-    set clock [clock_root [[lindex $flops 0] findITerm CLK]]
-    if {$clock ni $chain_clocks} {
-        error "$count scan flops on clock '$clock', which has no chain"
-    }
-    dict lappend domains $clock [list $flops [expr {$x / $count}] [expr {$y / $count}]]
-}
+set ::clock_tree_built 1
+source $::env(BLOCK_DIR)/clock.tcl
+estimate_parasitics -placement
 
 # Flops of one leaf, each next to the one before
 proc leaf_order {flops x y} {
@@ -103,44 +83,89 @@ proc leaf_order {flops x y} {
     return $order
 }
 
-# As at placement, each chain takes a vertical stripe of its clock's flops, north along the west
-# half and back south along the east half. The stripes are now cut between leaves, so that a
-# chain crosses from one leaf to another only once for each leaf it holds.
+proc clock_arrival {flop} {
+    get_property [get_pins -of_objects [get_cells [string map {\\ ""} [$flop getName]]] -filter "name == CLK"] \
+        arrival_min_rise
+}
+
+# Scan flops of a clock tree in the order of a depth-first walk, each branch as a list of
+# {arrival flops}. Branches that the clock reaches later come first, so a link between leaves
+# launches from the later leaf and is captured by the earlier one. Neighbouring leaves then share
+# the deepest common clock path, whose pessimism the timer removes.
+proc tree_walk {net} {
+    set branches {}
+    set own {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set branch [tree_walk [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master]} {
+            set branch [tree_walk [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match $::env(SCAN_FLOP_PREFIX)* $master]} {
+            lappend own $inst
+            continue
+        } else {
+            continue
+        }
+        if {[lindex $branch 1] ne ""} {
+            lappend branches $branch
+        }
+    }
+    if {[llength $own]} {
+        set total 0.0
+        foreach flop $own {
+            set total [expr {$total + [clock_arrival $flop]}]
+        }
+        lappend branches [list [expr {$total / [llength $own]}] $own leaf]
+    }
+    set flops {}
+    set total 0.0
+    set count 0
+    foreach branch [lsort -real -decreasing -index 0 $branches] {
+        lassign $branch arrival members kind
+        if {$kind eq "leaf"} {
+            lappend flops $members
+        } else {
+            lappend flops {*}$members
+        }
+        set total [expr {$total + $arrival * [llength $members]}]
+        incr count [llength $members]
+    }
+    return [list [expr {$count ? $total / $count : 0.0}] $flops]
+}
+
+# Each clock's flops, leaf by leaf in the walk's order, are cut into its chains in equal parts.
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set chains {}
+set flop_count 0
 foreach clock [lsort -unique $chain_clocks] {
     set indexes [lsearch -all $chain_clocks $clock]
-    set leaves [lsort -integer -index 1 [dict get $domains $clock]]
-    set total 0
-    foreach leaf $leaves {
-        incr total [llength [lindex $leaf 0]]
+    set walk [lindex [tree_walk [[$block findBTerm $clock] getNet]] 1]
+    set order {}
+    lassign [centre [lindex $walk 0 0]] x y
+    foreach leaf $walk {
+        set part [leaf_order $leaf $x $y]
+        lappend order {*}$part
+        lassign [centre [lindex $part end]] x y
     }
+    set count [llength $order]
+    incr flop_count $count
     set stripes [llength $indexes]
-    set stripe_leaves [lrepeat $stripes {}]
-    set taken 0
-    foreach leaf $leaves {
-        set size [llength [lindex $leaf 0]]
-        set stripe [expr {min($stripes - 1, ($taken + $size / 2) * $stripes / $total)}]
-        lset stripe_leaves $stripe [concat [lindex $stripe_leaves $stripe] [list $leaf]]
-        incr taken $size
-    }
-
-    foreach index $indexes members $stripe_leaves {
-        set half [expr {[llength $members] / 2}]
-        set path [concat [lsort -integer -index 2 [lrange $members 0 $half-1]] \
-                         [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
-        set order {}
-        set x [lindex $path 0 1]
-        set y 0
-        foreach leaf $path {
-            set part [leaf_order [lindex $leaf 0] $x $y]
-            lappend order {*}$part
-            lassign [centre [lindex $part end]] x y
-        }
+    set stripe 0
+    foreach index $indexes {
+        set first [expr {$stripe * $count / $stripes}]
+        set last [expr {($stripe + 1) * $count / $stripes - 1}]
+        set members [lrange $order $first $last]
+        incr stripe
 
         # A synchronizer's first stage must not drive a scan output.
-        set end [expr {[llength $order] - 1}]
+        set end [expr {[llength $members] - 1}]
         for {set i $end} {$i >= 0} {incr i -1} {
-            if {![string match $::env(SYNC_FIRST_STAGES) [string map {\\ ""} [[lindex $order $i] getName]]]} {
+            if {![string match $::env(SYNC_FIRST_STAGES) [string map {\\ ""} [[lindex $members $i] getName]]]} {
                 break
             }
         }
@@ -148,12 +173,23 @@ foreach clock [lsort -unique $chain_clocks] {
             error "chain $index holds only synchronizer stages"
         }
         if {$i != $end} {
-            set moved [lindex $order $i]
-            set order [lreplace $order $i $i]
-            lappend order $moved
+            set moved [lindex $members $i]
+            set members [lreplace $members $i $i]
+            lappend members $moved
         }
-        dict set chains $index [list $clock $order]
+        dict set chains $index [list $clock $members]
     }
+}
+
+# Every scan flop must be met by one of the walks.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match $::env(SCAN_FLOP_PREFIX)* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {$scan_flops != $flop_count} {
+    error "the clock walks meet $flop_count of $scan_flops scan flops"
 }
 
 # Stitch again. Nets that fed only scan inputs are left without loads, and go with the buffers
