@@ -24,43 +24,92 @@ puts "macro clock pins held off the tree: [llength $macro_pins]"
 
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}[expr {$::env(CTS_CLONE_GATES) ? "-clone_clock_gates" : ""}]
 
 source $::env(FLOW_LIB)/clock_tree.tcl
 
-# Each macro clock pin gets a buffer of its own beside the nearest free-running leaf buffer, on
-# the same input net, so it sits at the registers' depth. Straight on a leaf, the 25 fF pin was
-# clocked about 130 ps after the registers.
+# Each macro clock pin gets a buffer of its own, placed at the pin and fed from a free-running net
+# of the tree that the clock reaches MACRO_CLOCK_LEAD ahead of the registers' mean at the fast
+# corner, less the buffer's own delay. The macros' inputs want 50 ps of hold, while their outputs
+# have several hundred ps of setup to spare, so a macro clocked early needs no hold buffers.
+# A net further off costs a picosecond for each MACRO_TAP_UM_PER_PS of distance, and a net later
+# than the aim three times its lateness.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {inst pin} {
+    get_property [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "name == $pin"] \
+        arrival_min_rise
+}
+
+# Free-running nets of a tree with their arrival and driver location
+proc free_nets {net} {
+    set nets {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            set inst [$pin getInst]
+            lassign [$inst getLocation] x y
+            lappend nets [list [[$inst findITerm Y] getNet] [pin_arrival $inst Y] $x $y]
+            lappend nets {*}[free_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            dict lappend register_arrivals [[$clock_pin getNet] getName] [pin_arrival $inst CLK]
+        }
+    }
+}
+set total 0.0
+set count 0
+dict for {net arrivals} $register_arrivals {
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set register_mean [expr {$total / $count}]
+set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_BUFFER_DELAY)}]
+puts [format "registers' mean clock arrival at the fast corner: %.1f ps, macro taps aimed at %.1f ps" \
+    $register_mean $target]
+
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set dbu [$block getDbUnitsPerMicron]
+set tree_cache {}
 set joined 0
 foreach entry $macro_pins {
     lassign $entry pin root
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $tree_cache [$root getName]]} {
+        dict set tree_cache [$root getName] [free_nets $root]
+    }
     set best ""
-    foreach item [tree_nets $root 0] {
-        lassign $item net kind height
-        if {$kind ne "leaf"} {
-            continue
-        }
-        lassign [driver_location $net] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+    foreach item [dict get $tree_cache [$root getName]] {
+        lassign $item net arrival driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        set late [expr {$arrival - $target}]
+        set score [expr {($late > 0 ? 3 * $late : -$late) + $distance / $::env(MACRO_TAP_UM_PER_PS)}]
+        if {$best eq "" || $score < $best_score} {
             set best $net
-            set best_distance $distance
+            set best_score $score
         }
     }
     if {$best eq ""} {
-        error "no register leaf under [$root getName] for [[$pin getInst] getName]"
+        error "no free-running net in the tree of [$root getName]"
     }
-    set leaf_driver [driver_inst $best]
-    set parent [[$leaf_driver findITerm A] getNet]
     set name "macro_clock_buffer_$joined"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
@@ -88,6 +137,12 @@ foreach port $::env(CLOCK_PORTS) {
 puts "clock trunks with the double rule: $trunks"
 
 estimate_parasitics -placement
+foreach entry $macro_pins {
+    set inst [[lindex $entry 0] getInst]
+    set name [[[lindex $entry 0] getMTerm] getName]
+    puts [format "macro clock %s/%s: %.1f ps at the fast corner, registers' mean %.1f ps" \
+        [string map {\\ ""} [$inst getName]] $name [pin_arrival $inst $name] $register_mean]
+}
 set reports $::env(REPORT_DIR)
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 >> $reports/cts_skew.txt
