@@ -3,11 +3,21 @@
 # clock tree
 CLOCK_PORTS = core_clk fab_clk
 CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-CTS_CLUSTER_SIZE = 24
-CTS_CLUSTER_DIAMETER = 40
+# The root cell also starts the tree behind each of the 167 clock gates, where a BUFx16f drove
+# two or three buffers. Leaves of up to 32 sinks within 60 um took the core tree from 2 185 to
+# 1 354 buffers at the same skew (runs/power-recovery.rst).
+CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 32
+CTS_CLUSTER_DIAMETER = 60
+# Copies of the clock gates beside their leaves cost more power in the gates than they saved.
+CTS_CLONE_GATES = 0
 CTS_MAX_SKEW = 30
 MACRO_CLOCK_PINS = clk wclk rclk
+# The macros are clocked this far ahead of the registers' mean at the fast corner (ps), with the
+# buffer's own delay allowed for, from a free-running net of the tree near the macro.
+MACRO_CLOCK_LEAD = 30
+MACRO_BUFFER_DELAY = 25
+MACRO_TAP_UM_PER_PS = 2
 
 # repair behind the tree
 CTS_SETUP_MARGIN = 40
@@ -28,7 +38,7 @@ ROUTE_THREADS = 8
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-CTS_SETTINGS = CLOCK_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW MACRO_CLOCK_PINS
+CTS_SETTINGS = CLOCK_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_CLONE_GATES CTS_MAX_SKEW MACRO_CLOCK_PINS MACRO_CLOCK_LEAD MACRO_BUFFER_DELAY MACRO_TAP_UM_PER_PS
 CTS_REPAIR_SETTINGS = CTS_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFERS
 GLOBAL_ROUTE_SETTINGS = MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT HORIZONTAL_LAYER_ADJUSTMENT GLOBAL_ROUTE_MAX_OVERFLOW HOLD_SLACK_MARGIN HOLD_BUFFERS
 DETAIL_ROUTE_SETTINGS = ROUTE_THREADS
