@@ -423,6 +423,8 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--first-seed', type=int, default=1, help='seed of the first search')
+    parser.add_argument('--retries', type=int, default=3, help='searches on new values after a failed check')
     arguments = parser.parse_args()
 
     routed_netlist = Netlist(arguments.routed)
@@ -834,6 +836,12 @@ def main():
         if false_matches and len(avoided) < 200:
             os.execv(sys.executable, [sys.executable] + sys.argv + ['--avoid'] +
                      [target for _, target in false_matches])
+        # With no net to bar, the patch rests on a value pattern that the first seed never drew.
+        # The search starts again on new values, a few times at most.
+        if arguments.seed < arguments.first_seed + arguments.retries:
+            print('the patch differs at %s/%s on other values, searching again with seed %d'
+                  % (wrong[0] + (arguments.seed + 1,)), flush=True)
+            os.execv(sys.executable, [sys.executable] + sys.argv + ['--seed', str(arguments.seed + 1)])
         sys.exit('the patched netlist differs from the changed one at %d endpoints, first %s/%s'
                  % ((len(wrong),) + wrong[0]))
 
