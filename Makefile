@@ -367,6 +367,19 @@ cell_report:
 	@echo "cell_report: $(REPORT_DIR)/cell_classes.tsv, $(REPORT_DIR)/power_split.txt"
 .PHONY: cell_report
 
+# Workload power of any stage's database on placement parasitics, for comparing layouts before
+# sign-off. It reads the activity of an earlier sign-off power run, whose stated macro power it
+# leaves out.
+POWER_DB ?= $(BUILD_DIR)/final.odb
+ACTIVITY ?= $(SIGNOFF_REPORT)/activity/activity.tcl
+power_estimate:
+	@test -s $(POWER_DB) && test -s $(ACTIVITY) || { echo "power_estimate: $(POWER_DB) or $(ACTIVITY) is missing"; exit 1; }
+	@IN_DB=$(POWER_DB) ACTIVITY=$(ACTIVITY) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $(PNR) scripts/power_estimate.tcl > $(REPORT_DIR)/power_estimate.log 2>&1 \
+	  || { tail -5 $(REPORT_DIR)/power_estimate.log; exit 1; }
+	@grep -A9 '^Group' $(REPORT_DIR)/power_estimate.log || { echo "power_estimate: no power report"; exit 1; }
+.PHONY: power_estimate
+
 # Revision B, the late change: the patches in eco/ applied to a copy of rtl/, model/ and tb/ under
 # build/cuc_eco/src, so that the frozen sources and their database stay as they are. The copy is
 # made again on every call.
