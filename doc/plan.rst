@@ -295,6 +295,17 @@ memory grants every free entry again and the block counts from zero. Without
 it, a core reset alone would lose the credits that the block held unused, and
 the east port could stop for good.
 
+Each clock gets one tree from its port, built from ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` cells (LVT), with a ``BUFx12f`` at the root of the tree and at
+the root of the subtree behind each clock gate. A leaf drives up to 32
+register clock pins within 60 um. Trunks two or more levels above the
+registers are routed at double width and spacing. The macro clock pins are
+taken off before the tree is built. Each then gets a ``BUFx12f`` at the pin,
+fed from the free-running net of the tree that is reached about 30 ps ahead
+of the registers' mean arrival at the fast corner, so a macro is clocked
+early. Its inputs need 50 ps of hold by Liberty, and its outputs have several
+hundred ps of setup to spare.
+
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks).
 Scan is full: every flop is a scan flop, and the clock gates take
 ``scan_en`` on their test enable. Setup is signed off at SS (0.63 V, 100 C)
@@ -375,8 +386,20 @@ their test enable. The RTL declares eight chains, ``scan_in[7:0]`` to
 flops on ``core_clk`` and 877 on ``fab_clk`` (placement of commit bd7ab5c)
 the fabric domain gets one chain and the core seven of 2 781 or 2 782 flops.
 A pattern then shifts in 2 782 cycles, 27.8 us at 100 MHz. The chains are
-stitched by location after global placement, none ends on a synchronizer's
-first stage, and ``scan_en`` reaches the flops through a buffer tree.
+first stitched by location after global placement, and ``scan_en`` reaches
+the flops through a buffer tree.
+
+Once the clock trees are built the chains are stitched again in the order
+of the clock tree. We walk each clock's tree depth first from its port,
+through buffers and clock gates, and take the branches under each net
+latest first by their mean clock arrival at the fast corner. The flops of
+one leaf follow one another by distance. That order is cut into the
+clock's chains in equal parts, and a chain that would end on a
+synchronizer's first stage takes that flop earlier. A link between two
+leaves then launches from the later leaf into the earlier one, and the two
+leaves share the longest common clock path that the tree allows, so the
+timer removes most of the pessimism of the link. Ordered by location, the
+links between leaves had carried 1 319 hold buffers (release 1.1).
 
 Ports
 -----
@@ -422,6 +445,12 @@ Ports
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 The budgets count from the mean clock arrival at the port registers.
+
+Each interface keeps its pins in one run on its side, unread ports
+included. The pins are placed once, and then every unread port is held to
+the span that the read ports of its interface took, with 2 um to spare at
+each end, and the pins are placed again. The floorplan check fails when two
+neighbouring pins of one interface are more than 20 um apart.
 
 Floorplan
 ---------
