@@ -148,7 +148,7 @@ clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
 
 # The whole sign-off of revision A and then of revision B on the final layouts: every check of the
 # sign-off command, both modes, every corner, then our own checks. It takes up to 36 GB, so only one
-# may run at a time. Every step runs, and the last line of each revision counts them. release runs
+# may run at a time. SIGNOFF_ARGS=--record writes the moved figures into runs/signoff.csv. Every step runs, and the last line of each revision counts them. release runs
 # the sign-off command's release bars on both. signoff_timing runs slack and electrical alone.
 # SIGNOFF_JOBS sets the sign-off command's jobs alone, so that the layouts keep their thread count.
 SIGNOFF_STEPS = checks scan reset floorplan clocks
@@ -251,7 +251,7 @@ layout_picture:
 # and the last line counts them.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS = $(THREADS)
-SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 CI_STEPS = sources place equiv early floorplan scan reset lines walker gates
 ci:
 	@passed=0; failed=0; \

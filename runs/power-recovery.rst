@@ -159,3 +159,205 @@ Unchecked
 The hold classes come from the netlist alone and have not been compared
 with the timing paths. The unit of a generated cell follows its first
 load, so a cell that feeds two units counts in one of them.
+
+Fixes
+-----
+
+Each change below was judged on the database after the clock tree and
+repair (``cts_repair``) and after global route, with four threads, and
+then routed. The cell classes come from ``scripts/cell_classes.tcl`` and
+the power from ``make power_estimate``, which reads the sign-off's
+``workload`` activity of run rel11 and uses placement parasitics at TT
+without the stated macro power. On release 1.1's layout it gives
+91.63 mW against the sign-off's 91.66 mW, and between layouts it moves by
+about 0.1 mW with no change to the clock or the chains, so only larger
+steps count.
+
+.. list-table:: Routed layouts of revision A, each step on top of the one before
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Routed cells
+     - Hold buffers
+     - Clock buffers
+     - Wire (um)
+     - Setup / hold at global route (ps)
+     - Power estimate (mW)
+   * - rel11
+     - release 1.1 (layout of run8)
+     - 89 197
+     - 4 509
+     - 2 270
+     - 989 324
+     - +18.1 / +17.0
+     - 91.63
+   * - rec1
+     - pins held to their interface
+     - 88 875
+     - 4 275
+     - 2 261
+     - 986 499
+     - +23.3 / +14.6
+     - 91.75
+   * - rec2
+     - chains in clock tree order
+     - 88 309
+     - 3 475
+     - 2 261
+     - 1 027 061
+     - +17.7 / +16.8
+     - 91.73
+   * - rec3
+     - macros clocked early
+     - 87 616
+     - 2 803
+     - 2 261
+     - 1 028 479
+     - +6.9 / +19.1
+     - 91.62
+   * - rec4
+     - clock roots and leaves
+     - 86 803
+     - 2 927
+     - 1 429
+     - 1 018 399
+     - +15.2 / +15.4
+     - 90.94
+
+.. list-table:: Hold buffers by class in the routed layouts
+   :header-rows: 1
+
+   * - Class
+     - rel11
+     - rec1
+     - rec2
+     - rec3
+     - rec4
+   * - scan input, launch on another leaf
+     - 1 319
+     - 1 160
+     - 178
+     - 174
+     - 85
+   * - scan input, same leaf or scan-in port
+     - 64
+     - 75
+     - 75
+     - 70
+     - 87
+   * - functional D pin
+     - 1 623
+     - 1 793
+     - 1 961
+     - 1 830
+     - 2 134
+   * - macro input
+     - 683
+     - 679
+     - 686
+     - 138
+     - 3
+   * - port path (chain reaches an output port)
+     - 579
+     - 365
+     - 371
+     - 308
+     - 366
+   * - other logic
+     - 241
+     - 203
+     - 204
+     - 283
+     - 252
+   * - total
+     - 4 509
+     - 4 275
+     - 3 475
+     - 2 803
+     - 2 927
+
+Scan inputs between leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains were cut into stripes by location and crossed between leaves
+1 657 times. Before repair the capture leaf was later than the launch leaf
+on half of these links, by up to 36 ps at FF, and even an equal arrival
+left a link short of the 20 ps margin, since the two clock paths part near
+the root and both carry 5% OCV that the timer can't remove. The chains are
+now stitched in the order of a depth-first walk of each clock tree, later
+branches first (the plan's Scan section). Neighbouring leaves then share
+most of their clock path and each link launches from the later leaf. This
+took the class from 1 160 to 178 buffers on the same placement. The walk
+jumps further between leaves than the stripes did, and the wire grew by
+41 mm (4%), which the power estimate does not show. Lockup latches were not
+tried: one would be needed at each of the 1 657 crossings, more cells
+than the buffers that remain.
+
+Macro inputs
+~~~~~~~~~~~~
+
+Both macro views ask for 50 ps of hold at every input (their Liberty
+``hold_rising``), and the macro clock buffer had put each macro clock pin
+at or after the registers' depth, up to 45 ps after the register that
+launches into it::
+
+   u_checker/g_line[1].u_line/u_macro/wdata_in[44]  253.4  224.0  -29.5 (VIOLATED)
+
+The macros' outputs had 480 ps of setup to spare at SS. The macro clock
+buffer is now fed from the tree net that is reached about 30 ps ahead of
+the registers' mean at FF (the plan's Clocks section), so the macros are
+clocked 28 to 64 ps early. The class fell from 679 to 138, and to 3 with
+the tree of rec4. Setup before repair at the tree improved from -437.9 to
+-122.3 ps, because the macro read paths start earlier.
+
+Functional D pins
+~~~~~~~~~~~~~~~~~
+
+Of the D pins under the 20 ps margin before repair in rec4, 385 are fed
+straight from an input port and 708 from a register. The 20 worst from a
+register are all transfers from ``u_checker/u_walker/bank_row_q`` to
+``flight_row_q`` with at most an inverter between them, at -0.9 to
++1.0 ps. The two registers sit behind different clock gates
+(``u_bank_gate``, ``u_flight_gate``), and the tree behind the flight gate
+reaches its registers 11 to 13 ps later at FF. Of the 708, 685 have a later
+capture clock than launch clock, 243 by more than 10 ps. The cause is the
+skew between the subtrees behind different clock gates, which the tree
+builder balances at SS, where the gate is slower against the buffers than
+at FF. Three attempts on the tree:
+
+- Leaves of up to 32 sinks within 60 um and ``BUFx12f`` at the subtree
+  roots (rec4): 2 134 buffers after routing, against 1 830 in rec3.
+- A skew limit of 15 ps in place of 30: 1 890 at global route, but 643
+  more clock buffers than rec4, so it was not kept.
+- Copies of each clock gate beside its leaves (``-clone_clock_gates``):
+  609 copies and 1 447 at ``cts_repair`` against 1 574, but 1.9 mW more in
+  the clock network, so it was not kept.
+
+The class stays, with its cause. The 385 endpoints behind input ports are
+set by the constraints: the port budgets give the inputs a minimum delay
+of 0 ps from the mean clock arrival at the port registers, and the
+interface specification states no minimum delay of the sender that would
+support more, so the constraint was left as it is.
+
+Port paths
+~~~~~~~~~~
+
+The output budgets also have a minimum delay of 0 ps, and the same
+reasoning holds. The class moved from 579 to 365 with the pins of rec1 and
+stays between 308 and 366, since the layouts differ. No constraint was
+changed.
+
+Clock network
+~~~~~~~~~~~~~
+
+The core tree had 2 185 buffers, 114 of them ``BUFx16f``, and 1 658 leaves
+with 11.7 sinks on average. The root cell also starts the subtree behind
+every clock gate, where a ``BUFx16f`` drove two or three buffers, and the
+40 um cluster limit left many leaves with under twelve sinks. With
+``BUFx12f`` at the roots the tree came to 1 846 buffers, and with leaves
+of up to 32 sinks within 60 um as well to 1 354 (1 081 leaves), at a skew
+of 23.6 ps against the limit of 30 ps. The clock network estimate fell
+from 6.78 to 6.02 mW. The gates' enables were read but not changed: the
+gates of the window's output, the mapper and the beat buffer are open over
+91% of the time, and they sit in the frozen RTL.
