@@ -171,7 +171,9 @@ the power from ``make power_estimate``, which reads the sign-off's
 without the stated macro power. On release 1.1's layout it gives
 91.63 mW against the sign-off's 91.66 mW, and between layouts it moves by
 about 0.1 mW with no change to the clock or the chains, so only larger
-steps count.
+steps count. rec1 is the flow of commit 24daacb, rec2 that of 7c3630d,
+rec3 that of c622b5b with the tree settings of release 1.1 (``BUFx16f``
+roots, leaves of up to 24 sinks within 40 um), and rec4 that of c622b5b.
 
 .. list-table:: Routed layouts of revision A, each step on top of the one before
    :header-rows: 1
@@ -323,22 +325,59 @@ register are all transfers from ``u_checker/u_walker/bank_row_q`` to
 reaches its registers 11 to 13 ps later at FF. Of the 708, 685 have a later
 capture clock than launch clock, 243 by more than 10 ps. The cause is the
 skew between the subtrees behind different clock gates, which the tree
-builder balances at SS, where the gate is slower against the buffers than
-at FF. Three attempts on the tree:
+builder balances at SS, where a gate is slower against the buffers than at
+FF.
 
-- Leaves of up to 32 sinks within 60 um and ``BUFx12f`` at the subtree
-  roots (rec4): 2 134 buffers after routing, against 1 830 in rec3.
-- A skew limit of 15 ps in place of 30: 1 890 at global route, but 643
-  more clock buffers than rec4, so it was not kept.
-- Copies of each clock gate beside its leaves (``-clone_clock_gates``):
-  609 copies and 1 447 at ``cts_repair`` against 1 574, but 1.9 mW more in
-  the clock network, so it was not kept.
+.. list-table:: Hold buffers at functional D pins by what feeds their path
+   :header-rows: 1
 
-The class stays, with its cause. The 385 endpoints behind input ports are
-set by the constraints: the port budgets give the inputs a minimum delay
-of 0 ps from the mean clock arrival at the port registers, and the
-interface specification states no minimum delay of the sender that would
-support more, so the constraint was left as it is.
+   * - Fed by
+     - rel11
+     - rec1
+     - rec2
+     - rec3
+     - rec4
+   * - a register
+     - 900
+     - 861
+     - 928
+     - 870
+     - 1 285
+   * - an input port
+     - 723
+     - 932
+     - 1 033
+     - 960
+     - 849
+
+The register-fed part stayed near 900 until the tree of rec4, whose
+smaller roots behind the gates raised it by 415. With ``BUFx12f`` roots
+alone it came to 1 333. We tried the tree four more ways:
+
+- Leaves of up to 32 sinks within 60 um with the ``BUFx16f`` roots of
+  release 1.1: 1 097 register-fed buffers, but 3 563 hold buffers in all
+  (1 566 behind input ports), 615 more routed cells than rec4 and 0.21 mW
+  more, so it was not kept.
+- A skew limit of 15 ps in place of 30 on rec4: 951 register-fed buffers
+  at global route, but 643 more clock buffers than rec4, so it was not
+  kept.
+- Copies of each clock gate beside its leaves: 609 copies and 1 447
+  buffers at ``cts_repair`` against 1 574, but 1.9 mW more in the clock
+  network, so it was not kept.
+- The tree balanced with the fast corner as the command corner, and with
+  an allowance of useful skew of 20 ps: both built the same tree as rec4,
+  to the buffer.
+
+rec4 was kept, since its 832 fewer clock buffers outweigh the 415 hold
+buffers in both cells and power. The class stays at 2 134, above release
+1.1, with the skew between gated subtrees as its cause.
+
+The endpoints behind input ports are set by the constraints: the port
+budgets give the inputs a minimum delay of 0 ps from the mean clock
+arrival at the port registers, and the interface specification states no
+minimum delay of the sender that would support more, so the constraint was
+left as it is. Their buffers moved between 723 and 1 033 with the
+placement.
 
 Port paths
 ~~~~~~~~~~

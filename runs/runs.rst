@@ -151,6 +151,46 @@ hand.
      - 0
      - 28 162
      - `ECO on the routed database <eco-layout.rst>`_
+   * - rec1
+     - 24daacb
+     - detailed route, flow only: pins held to their interface
+     - +23.3 (global route)
+     - 0
+     - +14.6 (global route)
+     - 0
+     - 0
+     - 28 069
+     - `power and area recovery <power-recovery.rst>`_
+   * - rec2
+     - 7c3630d
+     - detailed route, flow only: chains in clock tree order
+     - +17.7 (global route)
+     - 0
+     - +16.8 (global route)
+     - 2 tracks before detailed routing
+     - 0
+     - 28 032
+     - `power and area recovery <power-recovery.rst>`_
+   * - rec3
+     - c622b5b with the tree settings of release 1.1
+     - detailed route, flow only: macros clocked early
+     - +6.9 (global route)
+     - 0
+     - +19.1 (global route)
+     - 2 tracks before detailed routing
+     - 0
+     - 28 013
+     - `power and area recovery <power-recovery.rst>`_
+   * - rec4
+     - c622b5b
+     - detailed route, flow only: clock roots and leaves; sign-off slack and electrical: setup +55.5, hold +14.9
+     - +55.5
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 27 861
+     - `power and area recovery <power-recovery.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
