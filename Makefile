@@ -128,9 +128,12 @@ $(views_STAMP): $(final_STAMP) $(FLOW_LIB)/views_corner.tcl $(FLOW_LIB)/views_ab
 
 # Clock skew and insertion delay at the port registers and the macros, each mode at both corners,
 # on the final layout with its extracted parasitics. Port registers may stand 5% of the period or
-# 30 ps from their mean, whichever is more, and the macros' mean 40 ps from theirs.
+# 30 ps from their mean, whichever is more. The macros are clocked early on purpose, about 30 ps
+# ahead at FF and 55 ps at SS, so their mean may stand up to 80 ps ahead of the port registers'
+# and 40 ps after it. A macro tree of its own, 150 ps early, still fails.
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_CORNERS = slow fast
+MACRO_LEAD_LIMIT = 80
 CLOCK_LIBS_slow = $(LAYOUT_LIB_FILES)
 CLOCK_LIBS_fast = $(FAST_LIB_FILES)
 clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
@@ -139,7 +142,7 @@ clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
 	   CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(MODE_SDC_$(mode)) \
 	   $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
 	   CLOCK_LIB_FILES="$(CLOCK_LIBS_$(corner))" CLOCK_MACROS="$(MACROS)" CLOCK_REPORT=$(REPORT_DIR)/clock_$(mode)_$(corner).txt \
-	   PORT_SKEW_SHARE=0.05 PORT_SKEW_FLOOR=30 MACRO_OFFSET_LIMIT=40 \
+	   PORT_SKEW_SHARE=0.05 PORT_SKEW_FLOOR=30 MACRO_OFFSET_LIMIT=40 MACRO_LEAD_LIMIT=$(MACRO_LEAD_LIMIT) \
 	   $(OPENROAD) scripts/clock_skew.tcl > $(LOG_DIR)/clock_$(mode)_$(corner).log 2>&1 \
 	   || { grep -h '^FAIL' $(REPORT_DIR)/clock_$(mode)_$(corner).txt || tail -5 $(LOG_DIR)/clock_$(mode)_$(corner).log; failed=1; };)) \
 	 cat $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(mode)_$(corner).txt)) \

@@ -6,6 +6,7 @@ set report_file $::env(CLOCK_REPORT)
 set skew_share $::env(PORT_SKEW_SHARE)
 set skew_floor $::env(PORT_SKEW_FLOOR)
 set macro_limit $::env(MACRO_OFFSET_LIMIT)
+set macro_lead_limit $::env(MACRO_LEAD_LIMIT)
 set macro_pin_names $::env(MACRO_CLOCK_PINS)
 
 read_lef $::env(TECH_LEF)
@@ -107,8 +108,10 @@ foreach clock [get_clocks *] {
     if {[dict exists $means $clock_name macros] && [dict exists $means $clock_name port_registers]} {
         set offset [expr {[dict get $means $clock_name macros] - [dict get $means $clock_name port_registers]}]
         puts $report [format "%-8s %-6s %-8s macros against port registers %+.1f ps" $mode $corner $clock_name $offset]
-        if {abs($offset) > $macro_limit} {
-            lappend failures [format "%s macros: %+.1f ps from the port registers, over %.1f ps" $clock_name $offset $macro_limit]
+        if {$offset > $macro_limit} {
+            lappend failures [format "%s macros: %+.1f ps after the port registers, over %.1f ps" $clock_name $offset $macro_limit]
+        } elseif {-$offset > $macro_lead_limit} {
+            lappend failures [format "%s macros: %+.1f ps ahead of the port registers, over %.1f ps" $clock_name $offset $macro_lead_limit]
         }
     }
 }
