@@ -294,6 +294,34 @@ beam choice, still short of the plan's 100 ps. Our own scan shift,
 four-state reset, floorplan and clock checks passed on revision B in the
 same run.
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds revision A with the chains in clock tree order, the
+macros clocked early and a smaller clock tree (run record *Power and area
+recovery*), and ``make eco`` runs unchanged on that database. Its first
+patch search failed its own check on other values::
+
+   the patched netlist differs from the changed one at 1 endpoints, first u_regs/ahb_hrdata[16]$_DFF_P_/D
+
+No net of the patch was matched by chance, so the patch rested on a value
+pattern that the first seed never drew. The patch generator now starts
+again on new values, up to three times, after such a failure. The second
+seed passed its check, and the ECO round gave::
+
+   cells added: 375 (patch 3 registers and 357 gates, fanout buffers 6, repair buffers 12, hold 2)
+   cells removed: 89
+   nets rerouted: 581
+
+The three new flops joined ``clknet_leaf_1_fab_clk`` (``beam_override``),
+``clknet_leaf_78_core_clk`` and ``clknet_leaf_159_core_clk`` (the
+synchronizer's two stages), each ahead of a flop of that leaf in its chain.
+``make equiv_eco`` on this database said EQUIVALENT, ``make compare`` passed
+24 of 24 runs, ``compare_fault`` failed on its planted difference and
+``compare_lag_fault`` was rejected by the lag check, as each must, and
+``make gate_bench_eco`` passed its 12 runs, the directed case of review
+finding E1 included.
+
 Not covered
 -----------
 

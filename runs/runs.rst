@@ -191,6 +191,26 @@ hand.
      - 0
      - 27 861
      - `power and area recovery <power-recovery.rst>`_
+   * - rel12 (revision A)
+     - c340092
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, own checks 5 of 5
+     - +55.5
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 27 861
+     - `power and area recovery <power-recovery.rst>`_
+   * - rel12 (revision B)
+     - c340092
+     - the ECO in the same run: SIGNOFF PASS, own checks 5 of 5
+     - +50.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 27 890
+     - `ECO on the routed database <eco-layout.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
