@@ -106,8 +106,8 @@ arrival, which is where the port budgets count from (the plan, Ports). These
 files time the block alone, and the level above budgets its own side.
 
 The netlist is written from the final database and contains every instance
-of the layout, with fill (648 483) and taps (7 448) (final area report of
-run8). The GDS is the final DEF streamed with the kit's layer map and cell
+of the layout, with fill (657 789) and taps (7 448) (final DEF of run
+rel12). The GDS is the final DEF streamed with the kit's layer map and cell
 layouts. The kit has no layout for the ``fakeram_256x64`` and
 ``fakeregfile_64x64`` macros, and they stay empty cells in both GDS files.
 
@@ -116,7 +116,7 @@ Pins
 
 The outline is 284.31 x 189.54 um and the core sits 2.16 um inside it on
 every side (the plan, Floorplan). The pins below are read from the final DEF
-of run8 (commit 0550ac9). Positions are in um from the outline's south-west
+of run rel12 (commit c340092). Positions are in um from the outline's south-west
 corner. West and east pins stay between the north and south macro rows, from
 y = 56.16 to 133.38 um, where the router can reach them.
 
@@ -152,7 +152,7 @@ y = 56.16 to 133.38 um, where the router can reach them.
      - 87 (52, 35)
      - south
      - M5 (49), M7 (38)
-     - x 252.30 to 282.92, and ``ahb_htrans[0]`` at x 0.78
+     - x 250.38 to 279.08
    * - Clocks
      - ``core_clk``, ``fab_clk``
      - 2 (2, 0)
@@ -170,7 +170,7 @@ y = 56.16 to 133.38 um, where the router can reach them.
      - 18 (10, 8)
      - south
      - M5 (14), M7 (4)
-     - ``scan_out`` x 142.19 to 152.17, ``scan_en`` 161.87, ``test_mode`` 253.33, ``scan_in`` x 283.02 to 283.50
+     - ``scan_out`` x 142.19 to 152.17, ``scan_en`` 161.87, ``test_mode`` 253.33, ``scan_in[0]`` 0.78, ``scan_in[7:1]`` x 282.64 to 283.50
    * - Supply
      - ``VDD``, ``VSS``
      - 2
@@ -178,9 +178,11 @@ y = 56.16 to 133.38 um, where the router can reach them.
      - M8
      - see below
 
-The pin placer may use the whole south edge, and it put ``ahb_htrans[0]`` at
-the south-west corner, about 250 um from the other AHB pins. The top's AHB
-wiring must reach it there.
+Each interface keeps its pins in one run, unread ports included (the plan,
+Ports), so ``ahb_htrans[0]`` and ``ahb_hwdata[31:20]``, which the block does
+not read, sit among the other AHB pins. The scan ports are not held to a run,
+since the chains are stitched after the pins are placed, and ``scan_in[0]``
+sits at the south-west corner.
 
 Supply and feed points
 ----------------------
@@ -276,15 +278,15 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - ``255a47b284c67cb336bf7da43fc0c612317ac726cdfe9e0b68966178b721a9a4``
+     - ``b30d39531d67e08bc3c5fb761626c965fa290defbdb2368317cf8383ab088f4b``
    * - B
      - ``build/cuc_eco/final.gds``
-     - ``0320403677633cb9572728c8c9f74959bee6120c9adf34896458df539ac4e9e6``
+     - ``1ecc68ff7bd9f721c41dab8e13abcc611cfbff1d61fe03064798ecde03de1e25``
 
-Each value is the SHA-256 of the file that ``make signoff`` and ``make
-release`` of release 1.1 judged (run rel11, from a clean clone of commit
-b795168; Releases, Release 1.1). The GDS is written without the time of
-writing, so a build from the same sources gives the same file. A working
-build wrote revision A's GDS twice from one DEF (commit a104a84) and revision
-B's once (commit 26bfa10), and all three have the checksums of the files
-that run rel11 built in its clean clone.
+Each value is the SHA-256 of the file that ``make signoff`` of release 1.2
+built and judged (run rel12, from a clean clone of commit c340092; Releases,
+Release 1.2), and that ``make release`` judged on the same build. The GDS is
+written without the time of writing, so a build from the same sources gives
+the same file. A working build of revision A from the same flow, before the
+clean run, gave the same checksum. The files of release 1.1 are listed in
+Releases, Release 1.1.

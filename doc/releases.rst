@@ -5,6 +5,63 @@ A release of Machakos-CUC is a tagged commit of this repository. Each note
 below keeps what the release delivered, the runs that judged it and what was
 open at the time, newest first.
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``. It delivers both revisions on the
+same RTL, period, limits and targets as release 1.1, with the power and cells
+that the layout spent on repair and on the clock taken out (run record *Power
+and area recovery*). The scan chains are stitched in the order of the clock
+tree, the macros are clocked about 30 ps early at FF, the clock tree has
+``BUFx12f`` roots and leaves of up to 32 sinks, and every interface keeps its
+pins in one run, so the unread ``ahb_htrans[0]`` now sits with the AHB bus.
+Revision B is made again by ``make eco`` on the new database.
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran once from
+a clean clone of commit c340092, with an empty build folder (run rel12, 112
+minutes). It ended with SIGNOFF PASS for revision A (28 passed) and for
+revision B (29 passed), the record check writing the figures, and all 5 of
+our own checks passed on each. ``make release`` then ran on the same build
+and gave SIGNOFF PASS for both. The recorded figures were
+committed from that run (commit cb0e2cc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (A, B)
+     - Release 1.2 (A, B)
+   * - Workload power at TT
+     - 161.66, 161.66 mW
+     - 160.96, 160.97 mW
+   * - Routed cells, taps, fill and macros left out
+     - 89 197, 89 486
+     - 86 803, 87 089
+   * - Hold buffers
+     - 4 509, 4 520
+     - 2 927, 2 934
+   * - Clock buffers
+     - 2 270
+     - 1 429
+   * - Setup at SS, hold at FF
+     - +29.0/+7.3, +29.0/+8.6 ps
+     - +55.5/+14.9, +50.8/+14.5 ps
+   * - Active window's own worst path at SS
+     - +49.9, +31.4 ps
+     - +76.0, +45.7 ps
+   * - ECO cells added and moved
+     - 380
+     - 376
+
+The GDS checksums of run rel12 are in the hand-off (GDS checksums),
+revision A ``b30d3953...8f4b`` and revision B ``1ecc68ff...1e25``.
+
+Open at this release: the active window's margin (+76.0 and +45.7 ps against
+the plan's 100 ps), the hold buffers at functional D pins (2 134, above
+release 1.1's 1 623, from the skew between gated subtrees), and our own
+clock check's bound for early macros, widened with its reason. The known
+weaknesses of release 1.1 otherwise stand.
+
 Release 1.1
 -----------
 
