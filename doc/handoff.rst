@@ -285,7 +285,7 @@ GDS checksums
 
 Each value is the SHA-256 of the file that ``make signoff`` of release 1.2
 built and judged (run rel12, from a clean clone of commit c340092; Releases,
-Release 1.2). ``make release`` judged revision A's file on the same build. The GDS is
+Release 1.2), and that ``make release`` judged on the same build. The GDS is
 written without the time of writing, so a build from the same sources gives
 the same file. A working build of revision A from the same flow, before the
 clean run, gave the same checksum. The files of release 1.1 are listed in

@@ -8,7 +8,7 @@ open at the time, newest first.
 Release 1.2
 -----------
 
-Release 1.2 is to be the commit tagged ``v1.2``. It delivers both revisions on the
+Release 1.2 is the commit tagged ``v1.2``. It delivers both revisions on the
 same RTL, period, limits and targets as release 1.1, with the power and cells
 that the layout spent on repair and on the clock taken out (run record *Power
 and area recovery*). The scan chains are stitched in the order of the clock
@@ -22,11 +22,11 @@ a clean clone of commit c340092, with an empty build folder (run rel12, 112
 minutes). It ended with SIGNOFF PASS for revision A (28 passed) and for
 revision B (29 passed), the record check writing the figures, and all 5 of
 our own checks passed on each. ``make release`` then ran on the same build
-and gave SIGNOFF PASS for revision A (29 passed, the record check comparing
-all 17 figures). Its run of revision B had not ended when the session that
-ran it stopped, so revision B's release bars are still to be run and the
-tag ``v1.2`` is not yet set. The recorded figures were committed from run
-rel12 (commit cb0e2cc).
+(99 minutes; it rebuilt nothing) and gave SIGNOFF PASS for revision A (29
+passed, the record check comparing all 17 figures) and for revision B (30
+passed, record 18 of 18). That build's runs/signoff.csv was byte-equal to
+the one committed from run rel12 (commit cb0e2cc), and both GDS files kept
+the checksums listed in doc/handoff.rst.
 
 .. list-table::
    :header-rows: 1

@@ -412,7 +412,11 @@ rather than comparing them, and all five of our own checks passed on
 both. The layouts equal rec4's, to the DEF. The figures below come from
 that run's sign-off reports, from ``make cell_report`` on its power runs
 and from ``make loop_report`` on its parasitics. The release 1.1 figures
-are those of run rel11 (commit b795168).
+are those of run rel11 (commit b795168). ``make release THREADS=4
+SIGNOFF_JOBS=8`` then ran on the same build (99 minutes, nothing rebuilt)
+and gave SIGNOFF PASS for revision A (29 passed, record 17 of 17) and
+revision B (30 passed, record 18 of 18), comparing the figures committed
+from run rel12.
 
 .. list-table:: Before and after, revisions A and B
    :header-rows: 1

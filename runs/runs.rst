@@ -193,7 +193,7 @@ hand.
      - `power and area recovery <power-recovery.rst>`_
    * - rel12 (revision A)
      - c340092
-     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, own checks 5 of 5
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS, own checks 5 of 5; ``make release``: SIGNOFF PASS
      - +55.5
      - 0
      - +14.9
@@ -203,7 +203,7 @@ hand.
      - `power and area recovery <power-recovery.rst>`_
    * - rel12 (revision B)
      - c340092
-     - the ECO in the same run: SIGNOFF PASS, own checks 5 of 5
+     - the ECO in the same run: SIGNOFF PASS, own checks 5 of 5; ``make release``: SIGNOFF PASS
      - +50.8
      - 0
      - +14.5
