@@ -418,6 +418,12 @@ and gave SIGNOFF PASS for revision A (29 passed, record 17 of 17) and
 revision B (30 passed, record 18 of 18), comparing the figures committed
 from run rel12.
 
+Release 1.1 still builds from its tag: ``make gds`` and ``make gds_eco``
+with ``THREADS=4``, in a clean clone of ``v1.1`` with an empty build folder
+(run v11b, 2026-12-24, 10 minutes in all), wrote both GDS files with the
+SHA-256 that release 1.1's hand-off lists (``255a47b2...a9a4`` for A and
+``03204036...e9e6`` for B). Sign-off was not run again on them.
+
 .. list-table:: Before and after, revisions A and B
    :header-rows: 1
 
