@@ -569,12 +569,13 @@ module cuc_coverage_tracker (
                                  grant_next[m] ? head_address : cross_address;
 
             cuc_sram_256x64 u_bitmap (
-                .clk   (clk),
-                .ce    (enable),
-                .we    (grant_back[m]),
-                .addr  (address[7:0]),
-                .wdata (back_data[back_pick[m]]),
-                .rdata (macro_rdata[64*m +: 64])
+                .clk     (clk),
+                .test_en (scan_en),
+                .ce      (enable),
+                .we      (grant_back[m]),
+                .addr    (address[7:0]),
+                .wdata   (back_data[back_pick[m]]),
+                .rdata   (macro_rdata[64*m +: 64])
             );
         end
     endgenerate

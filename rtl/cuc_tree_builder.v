@@ -145,12 +145,13 @@ module cuc_tree_builder #(
             wire write = desc_wr_valid & ~reading & (desc_wr_bank == i);
 
             cuc_sram_256x64 u_bank (
-                .clk   (clk),
-                .ce    (reading | write),
-                .we    (write),
-                .addr  (reading ? read_address : desc_wr_row),
-                .wdata (desc_wr_data),
-                .rdata (desc_rdata[64*i +: 64])
+                .clk     (clk),
+                .test_en (scan_en),
+                .ce      (reading | write),
+                .we      (write),
+                .addr    (reading ? read_address : desc_wr_row),
+                .wdata   (desc_wr_data),
+                .rdata   (desc_rdata[64*i +: 64])
             );
         end
     endgenerate

@@ -103,12 +103,13 @@ module cuc_tree_walker (
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_bank
             cuc_sram_256x64 u_bank (
-                .clk   (clk),
-                .ce    (reading | tree_wr_grant),
-                .we    (tree_wr_grant),
-                .addr  (bank_addr),
-                .wdata (tree_wr_data[64*g +: 64]),
-                .rdata (bank_rdata[64*g +: 64])
+                .clk     (clk),
+                .test_en (scan_en),
+                .ce      (reading | tree_wr_grant),
+                .we      (tree_wr_grant),
+                .addr    (bank_addr),
+                .wdata   (tree_wr_data[64*g +: 64]),
+                .rdata   (bank_rdata[64*g +: 64])
             );
         end
     endgenerate
