@@ -6,21 +6,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # The tree builder would give the macros a tree of their own, clocked well apart from the
-# registers. Their clock pins are taken off before the tree and joined to it afterwards.
-set macro_pins {}
+# registers. So the clock pin of each macro's clock gate, or the macro clock pin itself where the
+# macro has no gate, is taken off before the tree and joined to it afterwards.
+set macro_taps {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach name $::env(MACRO_CLOCK_PINS) {
         set pin [$inst findITerm $name]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-            lappend macro_pins [list $pin [$pin getNet]]
-            $pin disconnect
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
         }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set tap [[$driver getInst] findITerm CLK]
+        } else {
+            set tap $pin
+        }
+        lappend macro_taps [list $tap [$tap getNet] $pin]
+        $tap disconnect
     }
 }
-puts "macro clock pins held off the tree: [llength $macro_pins]"
+puts "macro clock taps held off the tree: [llength $macro_taps]"
 
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -28,12 +36,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 
 source $::env(FLOW_LIB)/clock_tree.tcl
 
-# Each macro clock pin gets a buffer of its own, placed at the pin and fed from a free-running net
-# of the tree that the clock reaches MACRO_CLOCK_LEAD ahead of the registers' mean at the fast
-# corner, less the buffer's own delay. The macros' inputs want 50 ps of hold, while their outputs
-# have several hundred ps of setup to spare, so a macro clocked early needs no hold buffers.
-# A net further off costs a picosecond for each MACRO_TAP_UM_PER_PS of distance, and a net later
-# than the aim three times its lateness.
+# Each macro's gate, or a buffer where it has none, is placed at the macro clock pin and fed from a
+# free-running net of the tree that the clock reaches MACRO_CLOCK_LEAD ahead of the registers' mean
+# at the fast corner, less the delay of that gate or buffer. The macros' inputs want 50 ps of hold,
+# while their outputs have several hundred ps of setup to spare, so a macro clocked early needs no
+# hold buffers. A net further off costs a picosecond for each MACRO_TAP_UM_PER_PS of distance, and
+# a net later than the aim three times its lateness.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -75,17 +83,18 @@ dict for {net arrivals} $register_arrivals {
     }
 }
 set register_mean [expr {$total / $count}]
-set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_BUFFER_DELAY)}]
-puts [format "registers' mean clock arrival at the fast corner: %.1f ps, macro taps aimed at %.1f ps" \
-    $register_mean $target]
+puts [format "registers' mean clock arrival at the fast corner: %.1f ps" $register_mean]
 
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set dbu [$block getDbUnitsPerMicron]
 set tree_cache {}
 set joined 0
-foreach entry $macro_pins {
-    lassign $entry pin root
-    set box [$pin getBBox]
+foreach entry $macro_taps {
+    lassign $entry tap root macro_pin
+    set gated [expr {$tap ne $macro_pin}]
+    set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)
+        - ($gated ? $::env(MACRO_GATE_DELAY) : $::env(MACRO_BUFFER_DELAY))}]
+    set box [$macro_pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![dict exists $tree_cache [$root getName]]} {
@@ -105,18 +114,23 @@ foreach entry $macro_pins {
     if {$best eq ""} {
         error "no free-running net in the tree of [$root getName]"
     }
-    set name "macro_clock_buffer_$joined"
-    set buffer [odb::dbInst_create $block $macro_buffer $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    if {$gated} {
+        set cell [$tap getInst]
+        $tap connect $best
+    } else {
+        set name "macro_clock_buffer_$joined"
+        set cell [odb::dbInst_create $block $macro_buffer $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $best
+        [$cell findITerm Y] connect $net
+        $macro_pin connect $net
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
     incr joined
 }
-puts "macro clock pins joined to the register tree: $joined"
+puts "macro clock taps joined to the register tree: $joined"
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -137,9 +151,10 @@ foreach port $::env(CLOCK_PORTS) {
 puts "clock trunks with the double rule: $trunks"
 
 estimate_parasitics -placement
-foreach entry $macro_pins {
-    set inst [[lindex $entry 0] getInst]
-    set name [[[lindex $entry 0] getMTerm] getName]
+foreach entry $macro_taps {
+    lassign $entry tap root macro_pin
+    set inst [$macro_pin getInst]
+    set name [[$macro_pin getMTerm] getName]
     puts [format "macro clock %s/%s: %.1f ps at the fast corner, registers' mean %.1f ps" \
         [string map {\\ ""} [$inst getName]] $name [pin_arrival $inst $name] $register_mean]
 }
