@@ -222,10 +222,11 @@ foreach entry $new_flops {
 
 # The chain report gains the new flops: each chain is found by following it to its scan output.
 # Repair may have put buffers, delay cells or inverter pairs on a chain's links, so each link is
-# searched a few cells deep for the next scan input.
+# followed through single-input cells, up to 16 deep, to the next scan input. Six fell short on one
+# link of the gated layout.
 proc next_in_chain {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set following {}
         foreach current $frontier {
             foreach port [$current getBTerms] {
@@ -242,6 +243,13 @@ proc next_in_chain {net} {
                     return [list flop $inst]
                 }
                 if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set inputs 0
+                foreach input [$inst getITerms] {
+                    incr inputs [$input isInputSignal]
+                }
+                if {$inputs != 1} {
                     continue
                 }
                 foreach output [$inst getITerms] {
