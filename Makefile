@@ -128,12 +128,12 @@ $(views_STAMP): $(final_STAMP) $(FLOW_LIB)/views_corner.tcl $(FLOW_LIB)/views_ab
 
 # Clock skew and insertion delay at the port registers and the macros, each mode at both corners,
 # on the final layout with its extracted parasitics. Port registers may stand 5% of the period or
-# 30 ps from their mean, whichever is more. The macros are clocked early on purpose, about 30 ps
-# ahead at FF and 55 ps at SS, so their mean may stand up to 80 ps ahead of the port registers'
-# and 40 ps after it. A macro tree of its own, 150 ps early, still fails.
+# 30 ps from their mean, whichever is more. The macros are clocked early on purpose, so their mean
+# may stand up to 131 ps ahead of the port registers' (the setup budget of the macros' inputs at
+# SS, derived in the plan) and 40 ps after it.
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_CORNERS = slow fast
-MACRO_LEAD_LIMIT = 80
+MACRO_LEAD_LIMIT = 131
 CLOCK_LIBS_slow = $(LAYOUT_LIB_FILES)
 CLOCK_LIBS_fast = $(FAST_LIB_FILES)
 clock_check: $(if $(filter $(CLOCK_DEF),$(BUILD_DIR)/final.def),$(views_STAMP))
@@ -229,6 +229,18 @@ equiv_netlist:
 	@start=$$(date +%s); times=$$(realpath $(LOG_DIR))/times.txt; \
 	 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > equiv.out 2>&1 || { tail -20 equiv.out; exit 1; }; \
 	 tail -1 equiv.out; echo "equiv $$(( $$(date +%s) - start )) s" >> $$times
+
+# The worst setup paths into and out of the macros and to their clock gates' enables at the slow
+# corner, on the clock tree's database or, with MACRO_PATHS_DB pointing at it, the global route's.
+MACRO_PATHS_DB ?= $(BUILD_DIR)/cts_repair.odb
+MACRO_PATHS_COUNT = 20
+macro_paths:
+	@mkdir -p $(REPORT_DIR)
+	@IN_DB=$(MACRO_PATHS_DB) MACROS="$(MACROS)" MACRO_PATHS_COUNT=$(MACRO_PATHS_COUNT) \
+	  MACRO_PATHS_PARASITICS=$(if $(findstring global_route,$(MACRO_PATHS_DB)),global_route,placement) \
+	  $(PNR) scripts/macro_paths.tcl > $(REPORT_DIR)/macro_paths_$(basename $(notdir $(MACRO_PATHS_DB))).txt 2>&1 \
+	  || { tail -5 $(REPORT_DIR)/macro_paths_$(basename $(notdir $(MACRO_PATHS_DB))).txt; exit 1; }
+	@echo "macro_paths: $(REPORT_DIR)/macro_paths_$(basename $(notdir $(MACRO_PATHS_DB))).txt"
 
 # floorplan and scan targets on the placed layout
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
@@ -370,6 +382,17 @@ cell_report:
 	@echo "cell_report: $(REPORT_DIR)/cell_classes.tsv, $(REPORT_DIR)/power_split.txt"
 .PHONY: cell_report
 
+# Share of cycles in which each macro group's enables are asserted, the share in which its clock
+# pins see an edge, and the clock-pin power at TT from the memories' Liberty: all of it, and the
+# part spent in cycles whose enable is low, which a gate takes out. It reads a sign-off power run.
+macro_clocks:
+	@python3 scripts/macro_clocks.py --activity $(SIGNOFF_REPORT)/activity/activity.tcl \
+	  --power $(SIGNOFF_REPORT)/power/instances.tsv --liberty $(MACRO_LIB_FILES) --period-ns 1.01725 \
+	  --group "descriptor banks" "$(DESCRIPTOR_BANKS)" --group "tree banks" "$(TREE_BANKS)" \
+	  --group bitmaps "$(BITMAPS)" --group "delay line" "$(DELAY_LINE)" \
+	  --enable clk ce_in --enable wclk wen_in --enable rclk ren_in
+.PHONY: macro_clocks
+
 # Workload power of any stage's database on placement parasitics, for comparing layouts before
 # sign-off. It reads the activity of an earlier sign-off power run, whose stated macro power it
 # leaves out.
@@ -428,8 +451,8 @@ eco_patches:
 COMPARE_SIMULATOR ?= sim
 COMPARE_REVISED ?= $(ECO_DIR)/src
 COMPARE_DIR = build/compare_$(COMPARE_SIMULATOR)
-COMPARE = python3 scripts/compare_revisions.py --jobs $(THREADS) --simulator $(COMPARE_SIMULATOR) \
-  --reference . --revised $(COMPARE_REVISED) --override
+COMPARE_BASE = python3 scripts/compare_revisions.py --jobs $(THREADS) --simulator $(COMPARE_SIMULATOR)
+COMPARE = $(COMPARE_BASE) --reference . --revised $(COMPARE_REVISED) --override
 .PHONY: compare compare_fault compare_lag_fault
 compare: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)
@@ -440,5 +463,27 @@ compare_lag_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_lag_alter --runs test=random,seed=2 --lag-fault alter
 	$(COMPARE) --work $(COMPARE_DIR)_lag_idle --runs test=random,seed=2 --lag-fault idle
 	$(COMPARE) --work $(COMPARE_DIR)_lag_unlisted --runs test=random,seed=2 --lag-fault unlisted
+
+# Cycle comparison of the frozen RTL of commit 5e987ef, read from this clone's history, with the
+# RTL of this checkout (the frozen RTL with the memory clock gates) over every bench run. Both sides
+# use this checkout's testbench, model and cell models, and every output must match in every cycle.
+# compare_frozen_fault runs the same with one output bit of this checkout's RTL inverted once, and
+# must fail.
+FROZEN_COMMIT = 5e987ef
+FROZEN_DIR = build/frozen_rtl
+.PHONY: frozen_sources compare_frozen compare_frozen_fault
+frozen_sources:
+	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "frozen_sources: commit $(FROZEN_COMMIT) is not in this clone's history"; exit 1; }
+	@rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	@git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	@cp -r model tb $(FROZEN_DIR)/
+	@echo "frozen_sources: $(FROZEN_DIR), rtl/ of $(FROZEN_COMMIT)"
+compare_frozen: frozen_sources
+	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen
+compare_frozen_fault: frozen_sources
+	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen_fault --fault \
+	  && { echo "compare_frozen_fault: the inverted bit was not found"; exit 1; } \
+	  || echo "compare_frozen_fault: the inverted bit was found, as it must be"
 
 include $(BLOCK_DIR)/eco.mk
