@@ -133,11 +133,11 @@ foreach {west east} $east_banks {
 }
 
 # The buses from the east tree banks pass through the gap north of the keep-out and fan out at
-# both of its ends. Logic placed in those mouths left them no tracks, so both get a soft blockage.
+# both of its ends. Logic placed in those mouths left them no tracks, and window registers placed
+# between them split the window's loop around the keep-out, so the whole gap gets a soft blockage.
 set mouth_left [expr {[[[$block findInst [lindex $west_banks end]] getBBox] xMax] / double($dbu)}]
-keep_channel_open [list $mouth_left $keepout_top [expr {$mouth_left + $::env(GAP_MOUTH_WIDTH)}] $core_top]
 set mouth_right [expr {[[[$block findInst [lindex $east_banks 0]] getBBox] xMin] / double($dbu)}]
-keep_channel_open [list [expr {$mouth_right - $::env(GAP_MOUTH_WIDTH)}] $keepout_top $mouth_right $core_top]
+keep_channel_open [list $mouth_left $keepout_top $mouth_right $core_top]
 
 # south row: descriptor banks, then bitmaps
 set x $core_left
