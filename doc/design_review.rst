@@ -166,3 +166,68 @@ section of a tree has its own number.
      - The three patches of eco/ are in place. The bench reads ``IRQ_ENABLE``
        back after setting the bit.
      - ``workload +beam_override=1``
+
+Review of the memory clock gates
+--------------------------------
+
+The clock gates of the 256x64 macros (release 1.3) were reviewed from the
+requirements and the changed plan alone by a reviewer who had no part in
+them. Scan shift, each reset alone and in mid-traffic, macro input hold at
+FF, the late change's flops and the window loop were worked through without
+a fault: with ``scan_en`` high every shift edge passes the gate, the gate
+holds no state beyond one low phase of its clock, the earlier tap makes up
+for the gate's delay at the macro pins, and no macro output reaches the loop
+without a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 25 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - The gate's clock rises about 150 ps ahead of the registers at SS and
+       its enable needs 87 ps of setup, so ``ce`` must arrive 1 017 - 150 -
+       87 - 30 = 750 ps after its launching edge, 714 ps of logic with OCV,
+       while the plan gave every macro input 763 ps.
+     - medium
+     - Closed in the plan. The enables have their own budget, the period
+       less the gate's lead, its setup and the uncertainty, and the worst
+       enable paths are read after the tree and after global route. None is
+       registered earlier, because every enable met its gate there with the
+       layout's own lead and setup.
+     - ``make macro_paths`` on the tree and global route databases; the
+       sign-off's setup check at SS, which times every gate enable
+   * - G2
+     - The clock check's lead bound was derived at the macro pin and without
+       OCV, and the gate's clock, the earliest endpoint, is not in the check.
+     - medium
+     - Bound derived again with OCV at SS (131 ps) and its corner named. The
+       gates' clock pins stay out of the check, because their budget is a
+       setup check on the enable, which the sign-off times at SS.
+     - ``make clock_check``
+   * - G3
+     - The plan compared ``ce`` slack at the macro pin (release 1.2) with
+       slack at the gate, two endpoints of different required times.
+     - low
+     - The record gives the worst enable's arrival after its launching clock
+       in both layouts.
+     - runs/memory-clock-gating.rst
+   * - G4
+     - The synthesis counts had no stated baseline, so 18 gates and 3 more
+       cells did not add up.
+     - low
+     - The plan labels each count. The frozen RTL gives 75 534 cells, the 18
+       gates 75 537, since the rest of the netlist came out 15 cells smaller.
+     - synthesis log of each run in runs/memory-clock-gating.rst
+   * - G5
+     - Revision A is no longer commit 5e987ef alone, so an ECO patch and
+       proof based on it would miss the gated macro clocks.
+     - low
+     - Revision A is the frozen RTL of 5e987ef plus the gates of commit
+       0e13b22. The ECO's patches apply to this checkout's RTL, and its
+       equivalence proof reads the patched copy.
+     - ``make eco_sources``, ``make equiv_eco``, ``make compare_frozen``

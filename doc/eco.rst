@@ -11,7 +11,7 @@ ports and registers. Everything else in the interface specification
 (Machakos-CUC ports and registers) holds for both revisions, and that page
 describes revision A.
 
-Revision B is made from the frozen RTL by the patches in eco/, and the
+Revision B is made from revision A's RTL by the patches in eco/, and the
 routed layout gets the same logic by an ECO. It adds exactly three flops:
 the enable bit in the fabric register block and the two stages of its
 synchronizer into the core clock. There is no new counter, and no other

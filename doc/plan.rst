@@ -299,12 +299,51 @@ Each clock gets one tree from its port, built from ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` cells (LVT), with a ``BUFx12f`` at the root of the tree and at
 the root of the subtree behind each clock gate. A leaf drives up to 32
 register clock pins within 60 um. Trunks two or more levels above the
-registers are routed at double width and spacing. The macro clock pins are
-taken off before the tree is built. Each then gets a ``BUFx12f`` at the pin,
-fed from the free-running net of the tree that is reached about 30 ps ahead
-of the registers' mean arrival at the fast corner, so a macro is clocked
-early. Its inputs need 50 ps of hold by Liberty, and its outputs have several
-hundred ps of setup to spare.
+registers are routed at double width and spacing.
+
+Each 256x64 macro (descriptor banks, tree banks, bitmaps) is clocked through
+a clock gate of its own inside the memory wrapper, enabled by the macro's
+``ce`` and, like every other gate, by ``scan_en`` on its test enable. The
+memories' Liberty charges 1.345 pJ for every edge at a clock pin, enabled or
+not, and these banks are enabled in 4% of cycles or fewer (Power). The two
+clock pins of each 64x64 macro of the delay line stay ungated. The gates'
+clock pins, and the delay line's clock pins, are taken off before the tree is
+built. Each gate is then placed at its macro's clock pin, and each delay-line
+pin gets a ``BUFx12f`` there. Both are fed from the free-running net of the
+tree that is reached about 30 ps ahead of the registers' mean arrival at the
+fast corner, less the delay of the gate (45 ps) or the buffer (25 ps), so a
+macro is clocked early. Its inputs need 50 ps of hold by Liberty, and its
+outputs have several hundred ps of setup to spare.
+
+A gate latches its enable while its clock is low, so ``ce`` must reach the
+gate before the gate's clock rises. The gate is fed early and adds its own
+delay, so its clock rises about 200 ps ahead of the registers at SS, and
+its Liberty asks 60 to 100 ps of setup there. A path to a gate's enable
+therefore has the period less that lead, that setup and the uncertainty
+(30 ps), and so about 100 ps less than a path to a macro input (below).
+The worst enable, of a bitmap, reached its gate 723 ps after its launching
+clock at global route. Its gate's clock came 199 ps ahead and asked 62 ps,
+which left 26 ps (runs/memory-clock-gating.rst), so no enable is registered
+earlier and no exception covers the gates.
+
+The gate is transparent. At an edge with ``ce_in`` low the kit's model of the
+macro leaves every word as it is and sets ``rd_out`` to x, and the Liberty
+gives the macro timing arcs only, with ``rd_out`` changing only after a
+rising clock edge. A gated macro sees no edge in such a cycle, so its words
+and ``rd_out`` hold, which is one of the values that x allows. Our simulation
+model of the macro already holds ``rd_out`` at an edge with ``ce_in`` low, so
+the gated RTL and the frozen RTL of commit 5e987ef give the same outputs in
+every cycle, which ``make compare_frozen`` checks over every bench run.
+
+Our own clock check holds the macros' mean clock arrival within 40 ps after
+the port registers' and within a lead bound ahead of it, at SS and at FF. The
+bound comes out of the setup budget of the macros' inputs at SS. A path into
+a macro is given three quarters of the period for its clock-to-output, logic
+and wires (763 ps), 5% more under OCV (801 ps), and the macro's own setup
+(55 ps) and the setup uncertainty (30 ps) come off the rest, so a macro clock
+may lead by 1 017 - 801 - 55 - 30 = 131 ps before that budget is spent. The
+gates' enables are not held by this bound but by their own setup check,
+which the sign-off times at SS like any other endpoint.
 
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz on both clocks).
 Scan is full: every flop is a scan flop, and the clock gates take
@@ -455,18 +494,22 @@ neighbouring pins of one interface are more than 20 um apart.
 Floorplan
 ---------
 
-The RTL is frozen at commit 5e987ef, the last change to rtl/. From then on an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit. The outline is a rectangle of 3:2, fixed at RTL freeze from 52%
+The RTL was frozen at commit 5e987ef. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+one change since is the clock gates of the 256x64 macros (commit 0e13b22,
+for the power report of release 1.2), and revision A is the frozen RTL with
+those gates. The outline is a rectangle of 3:2, fixed at RTL freeze from 52%
 utilization at start. Utilization at start is the synthesized standard-cell area plus
 the macro area, over the core area less the keep-out. The frozen RTL
-synthesizes to 11 782.0 um2 of standard cells. With the macros at their
+synthesized to 11 782.0 um2 of standard cells. With the macros at their
 drawn size (13 576.6 um2) that is 25 358.6 um2, so the core less the keep-out
 must be 48 767 um2 and the core, with the keep-out at 6% of it, about
 51 880 um2. The macros' Liberty areas are 2% under their drawn size, so we
 count the drawn one. We keep a margin of 2.16 um
 (eight M5 pitches) between the die and the core, and round the core to whole
 rows of 0.27 um and sites of 0.054 um with the die at 3:2.
+The outline was not changed for the gates, and the gated RTL starts at
+51.99% (run rel13b).
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +565,10 @@ west of the keep-out, between the delay line and the tree banks, and the grid
 mapper sits east of it beside the east pins. The two eastern tree banks reach
 the walker through the gap north of the keep-out with one cycle of flight,
 about 210 um.
+The whole gap has a soft blockage, so that the placer keeps logic out of it.
+With its two mouths alone blocked, the gated netlist's placement put the
+window's slot registers in the gap and the rest of the window south of the
+keep-out, and the late change's paths then ran across it.
 
 West and east pins are on M4 and M6, south pins on M5 and M7.
 
@@ -569,5 +616,52 @@ of the delay line once, and its drop was 90 mV (12.9%). Each macro therefore
 has M5 straps of its own. The four register files of the delay line stand
 close together on the west side and draw 16 mW on about 1 700 um2, so they
 set the worst drop, and their straps are the densest.
+
+Most of the workload power is the macros' own. The memories' Liberty charges
+each clock pin 1.345 pJ on every rising and every falling edge, whatever
+``ce_in``, so an ungated pin draws 2.64 mW at TT even in a bank that is idle.
+``make macro_clocks`` reads a sign-off power run and gives, for each macro
+group, the share of cycles with the enable asserted and the clock-pin power
+spent in the other cycles. On run rel12 (release 1.2, no macro gated) it
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros (clock pins)
+     - Enable asserted
+     - Clock-pin power
+     - Of it in cycles with the enable low
+   * - descriptor banks
+     - 8 (8)
+     - 0.10%
+     - 21.14 mW
+     - 21.12 mW
+   * - tree banks
+     - 8 (8)
+     - 3.99%
+     - 21.14 mW
+     - 20.29 mW
+   * - bitmaps
+     - 2 (2)
+     - 2.15%
+     - 5.28 mW
+     - 5.17 mW
+   * - delay line
+     - 4 (8)
+     - 94.07%
+     - 21.14 mW
+     - 1.24 mW
+
+The 18 256x64 macros are therefore gated (Clocks), which takes up to 46.6 mW
+out. The delay line is written and read in 94% of cycles, so its gates could
+save 1.24 mW at most, and a trial synthesis with them gave 1 085 more cells
+(76 619 against 75 534, where gating the other 18 macros alone gave 75 537).
+We did not find what in the synthesis makes the difference. The delay line
+stays ungated. All macro power figures rest
+on the memories' abstract Liberty and are estimates. A compiled memory
+charges a deselected clock edge far less than this one, so the saving on
+silicon would be smaller.
 
 At most 25% of the cells may be SLVT.
