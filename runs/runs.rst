@@ -211,6 +211,56 @@ hand.
      - 0
      - 27 890
      - `ECO on the routed database <eco-layout.rst>`_
+   * - gate1
+     - 0e13b22 with all 22 macros gated (not committed)
+     - global route, flow only: synthesis 76 134 cells, overflow 18 tracks after repair
+     - +11.4 (global route estimate)
+     -
+     - +18.0
+     - 18 tracks
+     -
+     -
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - gate2
+     - 0e13b22, tree stage of 9cc690b without the placement hold
+     - detailed route and ECO, flow only: 88 350 cells; ECO 695 cells at -580 ps
+     - +22.8
+     - 0
+     - +14.1
+     - 1 track before detailed routing
+     - 0
+     - 27 928
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13a (revision A)
+     - 5a42196
+     - ``make signoff`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5; revision B stopped, its ECO added 422 cells
+     - +33.2
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 27 878
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13b (revision A)
+     - 9ff1f97
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5
+     - +29.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 27 842
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13b (revision B)
+     - 9ff1f97
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 376 ECO cells), own checks 5 of 5
+     - +29.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 27 870
+     - `memory clock gates <memory-clock-gating.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires

@@ -1,0 +1,404 @@
+Memory clock gates
+==================
+
+Release 1.2 draws 160.96 mW on the ``workload`` bench at TT, and 142.5 mW of
+it is in the 22 macros: 70.0 mW is the stated figure of the sign-off
+settings and 68.7 mW the macros' internal power. The memories' Liberty
+charges each clock pin 1.345 pJ on every rising and every falling edge,
+whatever ``ce_in``, and no macro clock was gated. This record follows the
+gates that release 1.3 puts in front of the 256x64 macros. Every macro
+power figure here rests on the memories' abstract Liberty and is an
+estimate. A compiled memory charges a deselected clock edge far less than
+this one does, so the saving on silicon would be smaller.
+
+Before: access shares of run rel12
+----------------------------------
+
+``make macro_clocks SIGNOFF_REPORT=...`` read the sign-off's ``workload``
+activity and power run of release 1.2 (run rel12, commit c340092). The
+enable column is the share of cycles with ``ce_in`` (or ``wen_in`` and
+``ren_in``) asserted, the clock-pin power is the toggles at the pins times
+the Liberty's energy, and the last column is the part spent in cycles with
+the enable low, which a gate takes out.
+
+::
+
+   group              macros  pins  enabled  clocked  clock mW  idle mW  internal mW
+   descriptor banks        8     8    0.10%   99.93%     21.14    21.12        21.14
+   tree banks              8     8    3.99%   99.93%     21.14    20.29        21.14
+   bitmaps                 2     2    2.15%   99.93%      5.28     5.17         5.29
+   delay line              4     8   94.07%   99.93%     21.14     1.24        21.14
+   all                    22    26                       68.70    47.82        68.71
+
+The 18 256x64 macros pay: gating them takes up to 46.6 mW out. The delay
+line is written and read in 94% of cycles and could save 1.24 mW at most.
+
+The RTL change
+--------------
+
+Commit 0e13b22 puts a ``cuc_clock_gate`` inside ``cuc_sram_256x64``,
+enabled by ``ce`` and by ``scan_en`` on its test enable, as every other
+gate. ``ce_in`` is still driven, so the macro sees the same inputs in
+every cycle that it is clocked. The plan (Clocks) gives the argument that
+the gate is transparent: at an edge with ``ce_in`` low the kit's model
+keeps every word and sets ``rd_out`` to x, and a gated macro sees no edge
+and holds ``rd_out``, one of the values that x allows.
+
+* ``make compare_frozen`` reads ``rtl/`` of commit 5e987ef from the history
+  and runs both RTLs on this checkout's testbench: 12 of 12 bench runs
+  equal at every output in every cycle (workload: 172 556 core and 70 265
+  fabric cycles). ``make compare_frozen_fault`` failed, as it must, in 11
+  of 12 runs (``reset_sweep`` gives the planted bit no idle cycle to land
+  in).
+* As a probe outside the flow, both sides were run with macro models that
+  set the read data to x at an edge with the enable low, as the kit's
+  model does. The frozen RTL then gave the same outputs as the gated one
+  in all 12 runs, so no bench run reads a macro's output after an idle
+  edge. This probe is not in the repository.
+* ``make line-reads`` still passes (CI step ``lines``).
+
+Three attempts
+--------------
+
+The first attempt gated all 22 macros, the delay line's two clock pins
+each by its own enable. Synthesis gave 76 134 cells against the frozen
+RTL's 75 534, and a trial that gated only the delay line gave 76 619,
+while the 18 256x64 macros alone gave 75 537. We did not find what in the
+synthesis makes the difference. The global route of the first attempt
+overflowed by 18 tracks at the keep-out's west edge. The delay line was
+then left ungated.
+
+The second attempt gated the 18 256x64 macros. The tree stage takes each
+gate's clock pin off before the tree and joins it to the free-running net
+reached 30 ps ahead of the registers at FF, less the gate's delay, and the
+gate is placed at the macro pin. The first tree put the macro pins 25 ps
+ahead at FF with a nominal 25 ps for the gate, which measured 45 ps, and
+``MACRO_GATE_DELAY`` is 45 since. Revision A routed, with 88 350 cells
+(1 547 over release 1.2), and its ECO stopped: a scan link had more than
+the six cells that the chain search followed (commit 27ba6f6 follows
+single-input cells up to 16 deep). The ECO then added 695 cells at
+-580 ps. Before placement repair the worst path was -234 ps at
+``w_beam[43]`` against -102 ps in release 1.2, and repair added 3 263
+buffers against 2 393. Holding each gate at its macro pin through global
+placement (commit 9cc690b) brought that to -106 ps and 2 867 buffers,
+87 243 routed cells, and an ECO of 422 cells, 64 of them repair buffers,
+still over the bound of 400.
+
+The ECO's worst path before its repair ran from the window's
+``slot_bits[39]`` to ``w_re_beam[0]``:
+
+::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+                         313.4 ^ u_checker/u_window/slot_bits[39]$_DFF_P_/CLK
+       19   12.6  152.9  168.7  482.1 v u_checker/u_window/slot_bits[39]$_DFF_P_/QN
+        1   22.4  265.5  143.5  823.3 v eco_cell_99/Y (OR3x1_ASAP7_75t_R)
+       12    8.4  197.7  202.5 1025.8 ^ eco_cell_101/Y (INVx1_ASAP7_75t_R)
+        1   14.7  236.7  171.0 1622.1 ^ eco_cell_195/Y (OA332x1_ASAP7_75t_R)
+                               1786.0 v u_checker/u_window/w_re_beam[0]$_DFF_P_/D
+                              -533.2   slack (VIOLATED)
+
+The placer had split the window around the keep-out. Its slot registers
+sat at y 89 to 184 um, most of them in the gap north of the keep-out (its
+top edge is at 156.3 um), and ``w_orders`` at y 96 um, where release 1.2
+had them all south of it (slot registers at y 57 to 96 um). The gap held
+407 window cells and 30 of the walker, against 201 and 408 in release 1.2,
+although the plan keeps it for the walker's flight from the eastern tree
+banks. Only its two mouths had a soft blockage.
+
+The third attempt (commit 9ff1f97) puts the soft blockage over the whole
+gap. The window then stays south and west of the keep-out (slot registers
+at y 70 to 96 um), the gap holds 69 cells, all but one of them buffers,
+revision A routes with 86 553 cells, below release 1.2, and the ECO adds 376 cells
+(353 gates, 3 registers, 6 fanout and 19 repair buffers), 85 removed, at
++10.3 ps on the flow's estimate. This is the layout of release 1.3.
+
+Enable timing before routing
+----------------------------
+
+``make macro_paths`` on the databases of run rel13b (commit 9ff1f97) at
+SS, with placement estimates after the tree and its repair, and with the
+global route's estimates after it. Each line gives the worst of the 20
+paths that the report lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Into a macro
+     - Out of a macro
+     - Gate enable
+   * - after the tree and its repair
+     - +37.2 ps (bitmap ``addr_in[3]``)
+     - +486.7 ps
+     - +41.3 ps (bitmap 0)
+   * - after global route
+     - +12.8 ps (bitmap ``addr_in[0]``)
+     - +500.2 ps
+     - +26.1 ps (bitmap 1)
+
+The worst enable after global route starts at a register clocked at
+363.1 ps and reaches the gate 723 ps later. The gate's clock arrives at
+163.7 ps, 199 ps ahead of that register, and the gate asks 62 ps of setup.
+In release 1.2 the worst ``ce`` reached its macro pin 712 ps after its
+launching clock. No enable had to be registered earlier. The macros'
+outputs keep several hundred ps, as before.
+
+Our clock check
+---------------
+
+The lead bound is now derived in the plan (131 ps at SS, from the macros'
+input budget with OCV) instead of being set above a measured lead. On
+the gated layout ``make clock_check`` passes (see the sign-off below). To
+see it fail on a layout outside the bound, the tree stage of a scratch copy
+ran with ``MACRO_CLOCK_LEAD=250 MACRO_TAP_UM_PER_PS=1000``, which joins the
+macro taps to the earliest nets of the tree wherever they are, and the
+check ran on that tree's DEF with placement estimates::
+
+   shift    slow   core_clk macros against port registers -140.5 ps
+   FAIL core_clk macros: -140.5 ps ahead of the port registers, over 131.0 ps
+
+In ``shift`` the check sees the 8 ungated clock pins alone. The kit's
+Liberty gives the gate's rising clock arc a condition on ``ENA`` and
+``SE`` that the flow's timer does not resolve with ``scan_en`` tied high,
+so the gated macro pins carry no rising clock edge there. The sign-off
+reads the Liberty with that condition removed and times them in both
+modes.
+
+After: run rel13b
+-----------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran from a
+clean clone of commit 9ff1f97 with an empty build folder (run rel13b,
+129 minutes).
+Revision A ended with SIGNOFF PASS (28 passed), the record check writing
+the moved figures, and all five of our own checks passed, the clock check
+with the macros 44.6 ps (func) and 59.2 ps (shift) ahead at SS.
+Revision B, made by ``make eco`` on that database in the same run, ended
+with SIGNOFF PASS (29 passed), its frozen check counting 376 cells added or
+moved, and all five of our own checks passed on it too. The figures below come from that run's sign-off reports,
+from ``make cell_report``, ``make macro_clocks`` and ``make loop_report``
+on its build. The release 1.2 figures are those of run rel12 (commit
+c340092).
+
+After the gates the macros' clock pins draw 22.12 mW, 21.14 mW of it in the
+ungated delay line::
+
+   group              macros  pins  enabled  clocked  clock mW  idle mW  internal mW
+   descriptor banks        8     8    0.10%    0.10%      0.02     0.00         0.02
+   tree banks              8     8    3.99%    3.99%      0.84     0.00         0.85
+   bitmaps                 2     2    2.15%    2.15%      0.11     0.00         0.12
+   delay line              4     8   94.07%   99.93%     21.14     1.24        21.14
+   all                    22    26                       22.12     1.24        22.13
+
+.. list-table:: Before and after, revisions A and B (macro figures are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - A, rel12
+     - A, rel13b
+     - B, rel12
+     - B, rel13b
+   * - Workload power at TT (mW)
+     - 160.96
+     - 114.03
+     - 160.97
+     - 114.03
+   * - clock network
+     - 5.87
+     - 5.57
+     - 5.87
+     - 5.57
+   * - registers
+     - 10.94
+     - 10.96
+     - 10.94
+     - 10.96
+   * - combinational logic and ties
+     - 1.05
+     - 1.01
+     - 1.05
+     - 1.01
+   * - hold buffers
+     - 0.28
+     - 0.30
+     - 0.28
+     - 0.30
+   * - other buffers
+     - 0.28
+     - 0.26
+     - 0.28
+     - 0.26
+   * - macros, with the stated 70.00
+     - 142.54
+     - 95.94
+     - 142.54
+     - 95.94
+   * - descriptor banks (clock pins)
+     - 21.14
+     - 0.02
+     - 21.14
+     - 0.02
+   * - tree banks (clock pins)
+     - 21.14
+     - 0.84
+     - 21.14
+     - 0.84
+   * - bitmaps (clock pins)
+     - 5.28
+     - 0.11
+     - 5.28
+     - 0.11
+   * - delay line (clock pins)
+     - 21.14
+     - 21.14
+     - 21.14
+     - 21.14
+   * - Routed cells, taps, fill and macros left out
+     - 86 803
+     - 86 553
+     - 87 089
+     - 86 844
+   * - logic and tie cells
+     - 54 713
+     - 54 686
+     - 54 983
+     - 54 957
+   * - registers
+     - 20 345
+     - 20 345
+     - 20 348
+     - 20 348
+   * - setup and repair buffers
+     - 6 568
+     - 6 573
+     - 6 574
+     - 6 579
+   * - clock buffers (core, fabric)
+     - 1 429 (1 380, 49)
+     - 1 124 (1 071, 53)
+     - 1 429
+     - 1 124 (1 071, 53)
+   * - clock gates
+     - 167
+     - 185
+     - 167
+     - 185
+   * - hold buffers
+     - 2 927
+     - 2 989
+     - 2 934
+     - 3 000
+   * - at scan inputs
+     - 172
+     - 142
+     - 172
+     - 142
+   * - at functional D pins
+     - 2 134
+     - 2 332
+     - 2 136
+     - 2 332
+   * - at macro inputs
+     - 3
+     - 7
+     - 3
+     - 7
+   * - on port paths
+     - 366
+     - 344
+     - 366
+     - 344
+   * - ahead of other logic
+     - 252
+     - 164
+     - 257
+     - 175
+   * - Standard-cell area (um2)
+     - 14 284.6
+     - 14 265.6
+     - 14 313.2
+     - 14 293.1
+   * - Wire length (um)
+     - 1 018 399
+     - 958 474
+     - 1 021 672
+     - 962 726
+   * - Setup at SS, func (ps)
+     - +55.5
+     - +29.1
+     - +50.8
+     - +29.0
+   * - Hold at FF, func and shift (ps)
+     - +14.9
+     - +14.0
+     - +14.5
+     - +14.0
+   * - Static drop, VDD and VSS
+     - 2.27%, 2.22%
+     - 2.28%, 2.22%
+     - 2.27%, 2.22%
+     - 2.28%, 2.22%
+   * - SLVT share
+     - 7.0%
+     - 4.0%
+     - 7.0%
+     - 3.9%
+   * - Active window's own worst path at SS (ps)
+     - +76.0 (``fallen[2]``)
+     - +49.5 (``fallen[2]``)
+     - +45.7 (``w_re_beam[22]``)
+     - +46.7 (``w_re_beam[18]``)
+   * - ECO cells added and moved (at most 400)
+     -
+     -
+     - 376
+     - 376
+
+Workload power fell by 46.9 mW in revision A, 46.6 mW of it in the
+macros' clock pins, as the access shares predicted, and 0.3 mW in the
+clock tree, which lost the 18 buffers at the gated macro pins. Routed
+cells fell by 250, so the gates and their repair fit within release 1.2's
+count. The uncertainties, the 5% OCV, the flow's 20 ps hold margin, the
+outline, the keep-out and the pins are unchanged, and the utilization at
+start is 51.99%.
+
+Setup at SS fell from +55.5 to +29.1 ps and the active window's own worst
+path from +76.0 to +49.5 ps, both at ``fallen[2]``. The path is the same
+kind of path in both layouts, from ``fetch_row`` through 20 cells. Its data
+took 900 ps against 852 ps in release 1.2, with fewer SLVT cells on it
+(the share fell from 7.0% to 4.0%), and its capture clock came 48 ps ahead
+of its launch clock, 41.5 ps of which the common path gives back. The
+netlist that synthesis gave the gated RTL is not that of release 1.2, and
+repair stops at its margin, which the loop met with 49.5 ps, so the loop
+lost 26 ps without a cause in the gates themselves. It stays short of the
+plan's 100 ps, as in every release. Revision B's own worst path in the window
+is +46.7 ps at ``w_re_beam[18]``, against +45.7 ps in release 1.2. Hold
+buffers at functional D pins rose by 198 and those at macro inputs from 3
+to 7, while the scan, port and other classes fell.
+
+Revision B's ECO on the new database added 376 cells (353 gates, 3
+registers, 6 fanout and 19 repair buffers) and removed 85. The new flops
+joined existing clock leaves and chains (``u_regs/beam_override`` on
+``clknet_leaf_37_fab_clk`` ahead of ``u_fab_reset/stage2``, and the two
+synchronizer stages on core leaves 46 and 103). On that layout, with the
+changed RTL of this checkout, ``make equiv_eco`` gave EQUIVALENT and ``make
+gate_bench_eco`` passed 12 of 12 runs, ``override_write`` (review finding
+E1) among them. These two ran on a scratch build of the same flow whose
+revision A GDS and revision B DEF equal run rel13b's, not in run rel13b's
+own folder. On the RTL,
+``make compare`` passed 24 of 24, ``make compare_fault`` failed as it must
+(2 of 24), and ``make compare_lag_fault`` placed each of its four bad
+inputs in a lagging part, where the lag check rejected it.
+
+Not done
+~~~~~~~~
+
+``make release`` started on run rel13b's build when the sign-off ended and
+was stopped before it finished, so release 1.3 is not tagged, and doc/
+handoff.rst and doc/releases.rst still describe release 1.2. The GDS
+SHA-256 of run rel13b are ``b7c0405b...5c6f`` (A) and ``f58c67f4...d139``
+(B).
+The delay line stays ungated. In ``shift`` our clock check cannot see the
+gated macro pins (above). The enable of each gate is timed by the
+sign-off alone, not by a budget check of our own.
