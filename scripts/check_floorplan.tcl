@@ -286,6 +286,46 @@ foreach pattern $::env(PIN_GROUPS) {
 }
 result [expr {![llength $scattered]}] pin_groups "[llength $::env(PIN_GROUPS)] interfaces, gaps over $::env(PIN_GROUP_GAP) um: [expr {[llength $scattered] ? $scattered : {none}}]"
 
+# pins: where the block holds the pins of an earlier release (PIN_FILE), every signal port has
+# exactly the one rectangle that the table gives it
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+    set table {}
+    set stream [open $::env(PIN_FILE)]
+    set unparsed 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[regexp {^(\S+) (\S+ -?\d+ -?\d+ -?\d+ -?\d+)$} $line -> name shape]} {
+            dict set table $name $shape
+        } else {
+            incr unparsed
+        }
+    }
+    close $stream
+    set moved {}
+    foreach port [$block getBTerms] {
+        if {[[$port getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$port getName]
+        set shapes {}
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+        if {![dict exists $table $name] || $shapes ne [list [dict get $table $name]]} {
+            lappend moved $name
+        }
+        dict unset table $name
+    }
+    set extra [dict keys $table]
+    result [expr {!$unparsed && ![llength $moved] && ![llength $extra]}] pins_held \
+        "[file tail $::env(PIN_FILE)]: $unparsed unparsed lines, [llength $moved] ports off their table entry\
+        ([expr {[llength $moved] ? [lrange $moved 0 9] : {none}}]), [llength $extra] table entries that are no port"
+}
+
 # routing layers against the limits
 set limits [open $::env(LIMITS_FILE)]
 set top_layer ""

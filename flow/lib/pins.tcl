@@ -44,6 +44,53 @@ proc constrain_sides {grouped} {
     }
 }
 
+# A block that keeps the pins of an earlier release gives them in PIN_FILE (scripts/freeze_pins.py):
+# each signal port is drawn where the table puts it, and a port missing from the table, a name that
+# is not a port, a layer the kit lacks or an unreadable line stops the stage.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+    set tech [ord::get_db_tech]
+    set drawn {}
+    set stream [open $::env(PIN_FILE)]
+    set number 0
+    while {[gets $stream line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name layer_name x1 y1 x2 y2]} {
+            error "PIN_FILE line $number unparsed: $line"
+        }
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "PIN_FILE line $number: $name is not a port"
+        }
+        if {[dict exists $drawn $name]} {
+            error "PIN_FILE line $number: $name is given twice"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "PIN_FILE line $number: no layer $layer_name"
+        }
+        foreach old [$port getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        $pin setPlacementStatus PLACED
+        dict set drawn $name 1
+    }
+    close $stream
+    foreach port [$block getBTerms] {
+        if {[[$port getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $drawn [$port getName]]} {
+            error "PIN_FILE gives no pin for port [$port getName]"
+        }
+    }
+    puts "pins: [dict size $drawn] ports drawn from $::env(PIN_FILE)"
+} else {
+
 constrain_sides {}
 place_pins -hor_layers $::env(HOR_PIN_LAYERS) -ver_layers $::env(VER_PIN_LAYERS)
 
@@ -92,5 +139,6 @@ foreach {pattern side low high} $spans {
 }
 constrain_sides $grouped
 place_pins -hor_layers $::env(HOR_PIN_LAYERS) -ver_layers $::env(VER_PIN_LAYERS)
+}
 
 source $::env(FLOW_LIB)/save.tcl
