@@ -360,8 +360,11 @@ macros' clock pins, as the access shares predicted, and 0.3 mW in the
 clock tree, which lost the 18 buffers at the gated macro pins. Routed
 cells fell by 250, so the gates and their repair fit within release 1.2's
 count. The uncertainties, the 5% OCV, the flow's 20 ps hold margin, the
-outline, the keep-out and the pins are unchanged, and the utilization at
-start is 51.99%.
+outline and the keep-out are unchanged, and the utilization at start is
+51.99%. The pins were not: the pins stage placed them again from the gated
+netlist, and 815 of the 829 signal pins of run rel13b lie up to 56 um from
+release 1.2's. An earlier version of this record said they were unchanged;
+run rel13c below holds them.
 
 Setup at SS fell from +55.5 to +29.1 ps and the active window's own worst
 path from +76.0 to +49.5 ps, both at ``fallen[2]``. The path is the same
