@@ -2,7 +2,10 @@ Machakos-CUC hand-off
 =====================
 
 The block ``cuc`` (top module ``cuc_top``) goes to chip integration in two
-revisions. Revision A is the frozen design. Revision B is revision A with
+revisions. Revision A is the design frozen at commit 5e987ef with the clock
+gates of its 256x64 memory macros (the plan, Clocks), which match the frozen
+RTL at every output in every cycle of every bench run (``make
+compare_frozen``). Revision B is revision A with
 the late change, the beam override enable of the late change's specification
 (Machakos-CUC late change (revision B)), made by an ECO on revision A's
 routed database. The ECO changes cells and wires inside the outline only.
@@ -106,8 +109,8 @@ arrival, which is where the port budgets count from (the plan, Ports). These
 files time the block alone, and the level above budgets its own side.
 
 The netlist is written from the final database and contains every instance
-of the layout, with fill (657 789) and taps (7 448) (final DEF of run
-rel12). The GDS is the final DEF streamed with the kit's layer map and cell
+of the layout, with fill (656 268) and taps (7 448) (revision A, final DEF
+of run rel13c). The GDS is the final DEF streamed with the kit's layer map and cell
 layouts. The kit has no layout for the ``fakeram_256x64`` and
 ``fakeregfile_64x64`` macros, and they stay empty cells in both GDS files.
 
@@ -116,8 +119,11 @@ Pins
 
 The outline is 284.31 x 189.54 um and the core sits 2.16 um inside it on
 every side (the plan, Floorplan). The pins below are read from the final DEF
-of run rel12 (commit c340092). Positions are in um from the outline's south-west
-corner. West and east pins stay between the north and south macro rows, from
+of run rel12 (commit c340092, release 1.2). Release 1.3 draws every signal
+pin from a table generated from that DEF (the plan, Ports), and the
+floorplan check of run rel13c found every port of both revisions on its
+table entry, so the pins are those of release 1.2. Positions are in um from
+the outline's south-west corner. West and east pins stay between the north and south macro rows, from
 y = 56.16 to 133.38 um, where the router can reach them.
 
 .. list-table::
@@ -200,9 +206,10 @@ sources: 109 points on ``VDD`` and 107 on ``VSS``, each at the centre of a
 strap (``VDD`` at x = 21, y = 11.56 um for the first). The points at x = 181
 and 221 um that would fall on the keep-out's rows are left out. The points
 are written by ``make power_sources`` from the grid into the sign-off's
-power configuration (signoff/cuc_power.toml). With them, run8's sign-off
-(commit 0550ac9) gave a static drop of 2.27% on ``VDD`` and 2.22% on ``VSS``
-against the limit of 3% (21 mV). The chip's own drop up to these points
+power configuration (signoff/cuc_power.toml). With them, run rel13c's
+sign-off (commit d6285c4) gave revision A a static drop of 2.27% on ``VDD``
+and 2.22% on ``VSS`` against the limit of 3% (21 mV), with the worst point
+at a delay-line macro. The chip's own drop up to these points
 comes on top of that.
 
 Monitor keep-out
@@ -254,9 +261,11 @@ ECO, comparison and equivalence
 
 The ECO is ``flow/cuc/eco.tcl`` with the patch that ``scripts/eco_patch.py``
 computes from revision A's routed netlist and revision B's synthesis, run by
-``make eco``. On revision A's final database of commit 0550ac9 it adds 377
-cells and removes 91, moves and resizes none, and reroutes 743 nets, as the
-sign-off's frozen check counts them (The late change on the routed database). ``make
+``make eco``. On revision A's final database of release 1.3 (run rel13c,
+commit d6285c4) it adds 372 cells that stay in the layout, removes 87 and
+reroutes 580 nets, by its own summary, and the sign-off's frozen check
+counts 372 cells added or moved (The late change on the routed
+database). ``make
 equiv_eco`` proves revision B's routed netlist equivalent to the changed
 RTL. The cycle comparison (``make compare``) matches revision A in every
 cycle of all twelve bench runs with the bit clear. With the bit set it
@@ -278,15 +287,16 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - ``b30d39531d67e08bc3c5fb761626c965fa290defbdb2368317cf8383ab088f4b``
+     - ``74714a7efd3f12b8694442ac32617c5582f912057cee59f615cf840a35ecfa66``
    * - B
      - ``build/cuc_eco/final.gds``
-     - ``1ecc68ff7bd9f721c41dab8e13abcc611cfbff1d61fe03064798ecde03de1e25``
+     - ``0e6aa4ad2389eb69f743f8bc5af597a1470985a7f883e14617ac612e232d6afc``
 
-Each value is the SHA-256 of the file that ``make signoff`` of release 1.2
-built and judged (run rel12, from a clean clone of commit c340092; Releases,
-Release 1.2), and that ``make release`` judged on the same build. The GDS is
+Each value is the SHA-256 of the file that ``make signoff`` of release 1.3
+built and judged (run rel13c, from a clean clone of commit d6285c4; Releases,
+Release 1.3), and that ``make release`` judged on the same build. The GDS is
 written without the time of writing, so a build from the same sources gives
-the same file. A working build of revision A from the same flow, before the
-clean run, gave the same checksum. The files of release 1.1 are listed in
-Releases, Release 1.1.
+the same file. A working build of both revisions from the same commit at the
+same thread count gave the same checksums. The files of release 1.2
+(``b30d3953...8f4b`` and ``1ecc68ff...1e25``) and of release 1.1 are listed
+in Releases.

@@ -5,6 +5,71 @@ A release of Machakos-CUC is a tagged commit of this repository. Each note
 below keeps what the release delivered, the runs that judged it and what was
 open at the time, newest first.
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``. It delivers both revisions with
+the clock of each 256x64 memory macro gated by its access enable behind its
+wrapper (run record *Memory clock gates*), on the frozen RTL of commit
+5e987ef otherwise: ``make compare_frozen`` matches the two RTLs at every
+output in every cycle of all twelve bench runs. The period, limits,
+uncertainties, 5% OCV, the flow's 20 ps hold margin, the outline, the
+keep-out and the pins are those of release 1.2; the pins are now drawn from
+a table generated from release 1.2's final DEF, and the floorplan check
+fails on any port off it. The delay line's register files stay ungated.
+Revision B is made again by ``make eco`` on the new database.
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran once from
+a clean clone of commit d6285c4, with an empty build folder (run rel13c,
+126 minutes). It ended with SIGNOFF PASS for revision A (28
+passed) and for revision B (29 passed), the record check writing
+the moved figures, and all 5 of our own checks passed on each. ``make
+release`` then ran on the same build and had not ended when this was
+written. The figures that run rel13c recorded are in
+runs/signoff.csv (commit b69a8c7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (A, B)
+     - Release 1.3 (A, B)
+   * - Workload power at TT (macros' part an estimate)
+     - 160.96, 160.97 mW
+     - 114.09, 114.10 mW
+   * - Routed cells, taps, fill and macros left out
+     - 86 803, 87 089
+     - 87 066, 87 351
+   * - Hold buffers
+     - 2 927, 2 934
+     - 2 918, 2 932
+   * - Clock buffers
+     - 1 429
+     - 1 520, 1 520
+   * - Setup at SS, hold at FF
+     - +55.5/+14.9, +50.8/+14.5 ps
+     - +33.6/+14.7, +31.5/+14.8 ps
+   * - Active window's own worst path at SS
+     - +76.0, +45.7 ps
+     - +61.7, +61.7 ps
+   * - ECO cells added and moved
+     - 376
+     - 372
+
+The GDS checksums of run rel13c are in the hand-off (GDS checksums),
+revision A ``74714a7e...fa66`` and revision B ``0e6aa4ad...6afc``. Release
+1.2 stays buildable from its tag: a clean clone of ``v1.2`` built both GDS
+files again with ``make gds gds_eco THREADS=4``, equal to release 1.2's.
+
+Open at this release: routed cells 263 above release 1.2's, more than the
+gates and their repair, from a clock tree with more, smaller leaves on the
+placement that the held pins give; the active window's margin (+61.7 ps in
+A, below release 1.2's +76.0 ps, and +61.7 ps in B, against the plan's
+100 ps); hold buffers at macro inputs 11 (release 1.2: 3); the ungated
+delay line; our clock check, which in ``shift`` sees only the ungated macro
+pins, and the gates' enables, timed by the sign-off alone. The known
+weaknesses of release 1.2 otherwise stand.
+
 Release 1.2
 -----------
 

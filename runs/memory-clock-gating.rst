@@ -394,14 +394,246 @@ own folder. On the RTL,
 (2 of 24), and ``make compare_lag_fault`` placed each of its four bad
 inputs in a lagging part, where the lag check rejected it.
 
-Not done
-~~~~~~~~
+Release 1.3 was not made from run rel13b. ``make release`` started on its
+build when the sign-off ended and was stopped before it finished, and a
+comparison of its final DEF with release 1.2's then showed the pins moved
+(above). The GDS SHA-256 of run rel13b are ``b7c0405b...5c6f`` (A) and
+``f58c67f4...d139`` (B).
 
-``make release`` started on run rel13b's build when the sign-off ended and
-was stopped before it finished, so release 1.3 is not tagged, and doc/
-handoff.rst and doc/releases.rst still describe release 1.2. The GDS
-SHA-256 of run rel13b are ``b7c0405b...5c6f`` (A) and ``f58c67f4...d139``
-(B).
-The delay line stays ungated. In ``shift`` our clock check cannot see the
-gated macro pins (above). The enable of each gate is timed by the
-sign-off alone, not by a budget check of our own.
+Pins held to release 1.2: run rel13c
+------------------------------------
+
+Commit d6285c4 draws every signal pin from a table generated from run
+rel12's final DEF (the plan, Ports), and the floorplan check fails on any
+port off its entry. The check was seen to fail on run rel13b's final DEF
+(815 ports off) and on a copy of the table with one pin moved by 1 nm.
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran from a
+clean clone of commit d6285c4 with an empty build folder (run rel13c,
+126 minutes), followed by ``make release THREADS=4
+SIGNOFF_JOBS=8`` on the same build. An earlier
+start of the same run, from a clone with no locked limits beside it, was
+cut off by a restart of the machine in revision B's sign-off; its revision
+A gave the same GDS and the same figures as this one.
+
+Revision A ended with SIGNOFF PASS (28 passed), the record check writing
+the moved figures, and all five of our own checks passed: the floorplan
+check found every port on its table entry, and the clock check put the
+macros 24.0 ps (func) and 38.5 ps (shift) ahead of the port registers at
+SS. Revision B, made by ``make eco`` on that database in the same run, ended
+with SIGNOFF PASS (29 passed), its frozen check counting
+372 cells added or moved, and all five of our own checks passed on
+it too. ``make release`` had not ended when this was written. The figures below come
+from that run's sign-off reports and from ``make cell_report`` and ``make
+loop_report`` on them, and the revision B checks of item 6 from a working
+build of the same commit at the same thread count, whose two GDS files
+equal run rel13c's.
+
+.. list-table:: Before and after, revisions A and B (macro figures are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - A, rel12
+     - A, rel13c
+     - B, rel12
+     - B, rel13c
+   * - Workload power at TT (mW)
+     - 160.96
+     - 114.09
+     - 160.97
+     - 114.10
+   * - clock network
+     - 5.87
+     - 5.59
+     - 5.87
+     - 5.59
+   * - registers
+     - 10.94
+     - 11.00
+     - 10.94
+     - 11.00
+   * - combinational logic and ties
+     - 1.05
+     - 1.01
+     - 1.05
+     - 1.01
+   * - hold buffers
+     - 0.28
+     - 0.29
+     - 0.28
+     - 0.29
+   * - other buffers
+     - 0.28
+     - 0.26
+     - 0.28
+     - 0.26
+   * - macros, with the stated 70.00
+     - 142.54
+     - 95.94
+     - 142.54
+     - 95.94
+   * - Routed cells, taps, fill and macros left out
+     - 86 803
+     - 87 066
+     - 87 089
+     - 87 351
+   * - logic and tie cells
+     - 54 713
+     - 54 565
+     - 54 983
+     - 54 832
+   * - registers
+     - 20 345
+     - 20 345
+     - 20 348
+     - 20 348
+   * - setup and repair buffers
+     - 6 568
+     - 6 935
+     - 6 574
+     - 6 936
+   * - clock buffers (core, fabric)
+     - 1 429 (1 380, 49)
+     - 1 520 (1 474, 46)
+     - 1 429
+     - 1 520 (1 474, 46)
+   * - clock gates
+     - 167
+     - 185
+     - 167
+     - 185
+   * - hold buffers
+     - 2 927
+     - 2 918
+     - 2 934
+     - 2 932
+   * - at scan inputs
+     - 172
+     - 206
+     - 172
+     - 206
+   * - at functional D pins
+     - 2 134
+     - 2 097
+     - 2 136
+     - 2 097
+   * - at macro inputs
+     - 3
+     - 11
+     - 3
+     - 11
+   * - on port paths
+     - 366
+     - 347
+     - 366
+     - 347
+   * - ahead of other logic
+     - 252
+     - 257
+     - 257
+     - 271
+   * - Standard-cell area (um2)
+     - 14 284.6
+     - 14 287.4
+     - 14 313.2
+     - 14 314.5
+   * - Wire length (um)
+     - 1 018 399
+     - 982 336
+     - 1 021 672
+     - 985 281
+   * - Setup at SS, func (ps)
+     - +55.5
+     - +33.6
+     - +50.8
+     - +31.5
+   * - Hold at FF, func and shift (ps)
+     - +14.9
+     - +14.7
+     - +14.5
+     - +14.8
+   * - Static drop, VDD and VSS
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+   * - SLVT share
+     - 7.0%
+     - 7.6%
+     - 7.0%
+     - 7.6%
+   * - Active window's own worst path at SS (ps)
+     - +76.0 (``fallen[2]``)
+     - +61.7 (``fallen[2]``)
+     - +45.7 (``w_re_beam[22]``)
+     - +61.7 (``fallen[2]``)
+   * - ECO cells added and moved (at most 400)
+     -
+     -
+     - 376
+     - 372
+
+Workload power fell by 46.9 mW in revision A, as in run rel13b, and the
+macros' clock pins draw the same 22.12 mW as there (``make macro_clocks``
+on run rel13c's power run gives the table of run rel13b line for line). Setup at SS is +33.6 ps
+and the window's own worst path +61.7 ps, both at ``fallen[2]``, against
++29.1 and +49.5 ps in run rel13b: with the pins where release 1.2 had them
+the window's logic sits as it did there, though still 14.3 ps short of
+release 1.2's +76.0 ps, from the slower mapping of the gated RTL's netlist
+(above). The SLVT share rose from 4.0% to 7.6% with it. Hold at FF is
++14.7 ps and the static drop 2.27% and 2.22%, worst at a delay-line macro.
+In revision B the window's own worst path is revision A's, +61.7 ps at
+``fallen[2]``, and the change's own ``w_re_beam`` paths follow at +64.2 ps,
+where release 1.2 had +45.7 ps at ``w_re_beam[22]``. Revision B's setup at
+SS is +31.5 ps and its hold at FF +14.8 ps.
+
+Held pins cost cells. The routed count is 87 066, 263 above release 1.2's
+86 803 and 513 above run rel13b's, with the same netlist, settings and
+sinks. The clock tree grew from 1 124 to 1 520 buffers: on the 19 468 core
+sinks the tree step made 1 466 buffers and 1 197 leaves, most with 7 to
+14 or 28 to 30 sinks, where for run rel13b it made 1 063 buffers and 915
+leaves, 205 of them full at 32 (the fanout lists of both tree logs; run
+rel13b's from a scratch build of commit 9ff1f97 whose revision A GDS equals
+run rel13b's). The tree log's settings lines are the same in both, and the
+half-perimeter wire after the tree's legalization is 918 326 um against
+902 781 um, so the placement that the held pins give is spread wider. That
+the 60 um limit on a leaf's diameter, not its 32 sinks, then ends the
+smaller leaves is our reading of the two fanout lists and was not checked
+further. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
+exceeds release 1.2's by more than the gates and their repair, and item 5
+of the job is missed on this figure.
+
+Hold buffers at macro inputs are 11 (release 1.2: 3, run rel13b: 7): nine
+at write-data and address pins of the descriptor banks (six of them at bank
+6) and one at each bitmap's enable, traced from the final DEF. The scan class rose to 206
+and the functional D class fell to 2 097, below release 1.2's 2 134.
+
+Revision B's ECO on this database added 372 cells that stay in the layout
+(the patch's 3 registers and 353 gates and 6 fanout buffers, less 6 that its
+repair took out again, and 16 repair buffers), removed 87 and rerouted 580
+nets, by its own summary. The sign-off's frozen check counts the same 372
+cells added, 87 removed, none moved or resized, and 768 nets rerouted, and
+finds the ports, pins, outline and clock tree unchanged. The new flops joined existing clock leaves and chains
+(``u_regs/beam_override`` on ``clknet_leaf_27_fab_clk`` ahead of
+``u_fab_reset/stage1``, and the two synchronizer stages on core leaves 203
+and 108). On the working build of the same commit, ``make equiv_eco`` gave
+EQUIVALENT, ``make gate_bench_eco`` passed 12 of 12 runs with
+``override_write`` (review finding E1) among them, ``make compare`` passed
+24 of 24, ``make compare_fault`` failed as it must (2 of 24), ``make
+compare_lag_fault`` placed each of its four bad inputs in a lagging part,
+where the lag check rejected it, ``make compare_frozen`` matched 12 of 12
+runs at every output in every cycle and ``make compare_frozen_fault``
+found its inverted bit.
+
+The GDS SHA-256 of run rel13c are in the hand-off (GDS checksums),
+revision A ``74714a7e...fa66`` and revision B ``0e6aa4ad...6afc``.
+
+Open
+~~~~
+
+Routed cells exceed release 1.2's by 263, more than the gates and their
+repair (above). The window's own worst path is +61.7 ps in revision A, below
+release 1.2's +76.0 ps, with its cause above. Hold buffers at macro inputs
+are 11, not near 3. The delay line stays ungated. In ``shift`` our clock
+check cannot see the gated macro pins (above). The enable of each gate is
+timed by the sign-off alone, not by a budget check of our own.

@@ -261,6 +261,26 @@ hand.
      - 0
      - 27 870
      - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13c (revision A)
+     - d6285c4
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, pins held; ``make release``: not ended
+     - +33.6
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 27 864
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13c (revision B)
+     - d6285c4
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 372 ECO cells), own checks 5 of 5; ``make release``: not ended
+     - +31.5
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 27 891
+     - `memory clock gates <memory-clock-gating.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
