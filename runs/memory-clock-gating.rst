@@ -603,6 +603,14 @@ further. Setup and repair buffers rose by 367 over release 1.2. The gates themse
 exceeds release 1.2's by more than the gates and their repair, and item 5
 of the job is missed on this figure.
 
+``make macro_paths`` on the working build of commit d6285c4, whose GDS
+equals run rel13c's, read the 20 worst setup paths at SS into and out of
+the macros and through the gates' enables, after the tree and after global
+route: into a macro +38.0 and +32.9 ps (the bitmaps' addresses), out of a
+macro +511.5 and +489.9 ps (the sorter's entries 22 and 23), gate enable
++52.4 and +49.1 ps. Run rel13b had +37.2/+12.8, +486.7/+500.2 and
++41.3/+26.1 ps.
+
 Hold buffers at macro inputs are 11 (release 1.2: 3, run rel13b: 7): nine
 at write-data and address pins of the descriptor banks (six of them at bank
 6) and one at each bitmap's enable, traced from the final DEF. The scan class rose to 206
