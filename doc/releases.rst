@@ -24,8 +24,9 @@ a clean clone of commit d6285c4, with an empty build folder (run rel13c,
 126 minutes). It ended with SIGNOFF PASS for revision A (28
 passed) and for revision B (29 passed), the record check writing
 the moved figures, and all 5 of our own checks passed on each. ``make
-release`` then ran on the same build and had not ended when this was
-written. The figures that run rel13c recorded are in
+release`` then ran on the same build (88 minutes; it rebuilt nothing) and
+gave SIGNOFF PASS for revision A (29 passed, the record check comparing all
+17 figures) and for revision B (30 passed, record 18 of 18). The figures that run rel13c recorded are in
 runs/signoff.csv (commit b69a8c7).
 
 .. list-table::

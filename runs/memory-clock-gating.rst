@@ -411,7 +411,7 @@ port off its entry. The check was seen to fail on run rel13b's final DEF
 ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran from a
 clean clone of commit d6285c4 with an empty build folder (run rel13c,
 126 minutes), followed by ``make release THREADS=4
-SIGNOFF_JOBS=8`` on the same build. An earlier
+SIGNOFF_JOBS=8`` on the same build (88 minutes; it rebuilt nothing). An earlier
 start of the same run, from a clone with no locked limits beside it, was
 cut off by a restart of the machine in revision B's sign-off; its revision
 A gave the same GDS and the same figures as this one.
@@ -423,7 +423,10 @@ macros 24.0 ps (func) and 38.5 ps (shift) ahead of the port registers at
 SS. Revision B, made by ``make eco`` on that database in the same run, ended
 with SIGNOFF PASS (29 passed), its frozen check counting
 372 cells added or moved, and all five of our own checks passed on
-it too. ``make release`` had not ended when this was written. The figures below come
+it too. ``make release`` then gave SIGNOFF PASS for revision A (29 passed, the
+record check comparing all 17 figures) and revision B (30 passed, record 18
+of 18), and left runs/signoff.csv and both GDS files as the sign-off had
+them. The figures below come
 from that run's sign-off reports and from ``make cell_report`` and ``make
 loop_report`` on them, and the revision B checks of item 6 from a working
 build of the same commit at the same thread count, whose two GDS files
