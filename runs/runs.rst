@@ -263,7 +263,7 @@ hand.
      - `memory clock gates <memory-clock-gating.rst>`_
    * - rel13c (revision A)
      - d6285c4
-     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, pins held; ``make release``: not ended
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, pins held; ``make release``: SIGNOFF PASS (29 passed)
      - +33.6
      - 0
      - +14.7
@@ -273,7 +273,7 @@ hand.
      - `memory clock gates <memory-clock-gating.rst>`_
    * - rel13c (revision B)
      - d6285c4
-     - the ECO in the same run: SIGNOFF PASS (29 passed, 372 ECO cells), own checks 5 of 5; ``make release``: not ended
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 372 ECO cells), own checks 5 of 5; ``make release``: SIGNOFF PASS (30 passed)
      - +31.5
      - 0
      - +14.8
