@@ -428,8 +428,8 @@ record check comparing all 17 figures) and revision B (30 passed, record 18
 of 18), and left runs/signoff.csv and both GDS files as the sign-off had
 them. The figures below come
 from that run's sign-off reports and from ``make cell_report`` and ``make
-loop_report`` on them, and the revision B checks of item 6 from a working
-build of the same commit at the same thread count, whose two GDS files
+loop_report`` on them, and revision B's equivalence, gate-level and
+comparison runs below from a working build of the same commit at the same thread count, whose two GDS files
 equal run rel13c's.
 
 .. list-table:: Before and after, revisions A and B (macro figures are estimates)
@@ -580,10 +580,11 @@ Workload power fell by 46.9 mW in revision A, as in run rel13b, and the
 macros' clock pins draw the same 22.12 mW as there (``make macro_clocks``
 on run rel13c's power run gives the table of run rel13b line for line). Setup at SS is +33.6 ps
 and the window's own worst path +61.7 ps, both at ``fallen[2]``, against
-+29.1 and +49.5 ps in run rel13b: with the pins where release 1.2 had them
-the window's logic sits as it did there, though still 14.3 ps short of
-release 1.2's +76.0 ps, from the slower mapping of the gated RTL's netlist
-(above). The SLVT share rose from 4.0% to 7.6% with it. Hold at FF is
++29.1 and +49.5 ps in run rel13b, and still 14.3 ps short of release 1.2's
++76.0 ps. The gap to release 1.2 has the cause given above, the slower
+mapping of the gated RTL's netlist; the gain over run rel13b came with the
+held pins and was not traced further. The SLVT share rose from 4.0% to
+7.6%. Hold at FF is
 +14.7 ps and the static drop 2.27% and 2.22%, worst at a delay-line macro.
 In revision B the window's own worst path is revision A's, +61.7 ps at
 ``fallen[2]``, and the change's own ``w_re_beam`` paths follow at +64.2 ps,
@@ -603,8 +604,8 @@ half-perimeter wire after the tree's legalization is 918 326 um against
 the 60 um limit on a leaf's diameter, not its 32 sinks, then ends the
 smaller leaves is our reading of the two fanout lists and was not checked
 further. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
-exceeds release 1.2's by more than the gates and their repair, and item 5
-of the job is missed on this figure.
+exceeds release 1.2's by more than the gates and their repair, and the
+bound on routed cells set for release 1.3 is missed.
 
 ``make macro_paths`` on the working build of commit d6285c4, whose GDS
 equals run rel13c's, read the 20 worst setup paths at SS into and out of
@@ -628,8 +629,8 @@ finds the ports, pins, outline and clock tree unchanged. The new flops joined ex
 (``u_regs/beam_override`` on ``clknet_leaf_27_fab_clk`` ahead of
 ``u_fab_reset/stage1``, and the two synchronizer stages on core leaves 203
 and 108). On the working build of the same commit, ``make equiv_eco`` gave
-EQUIVALENT, ``make gate_bench_eco`` passed 12 of 12 runs with
-``override_write`` (review finding E1) among them, ``make compare`` passed
+EQUIVALENT, ``make gate_bench_eco`` passed 12 of 12 runs, among them
+``+test=override``, which ends with review finding E1's case, ``make compare`` passed
 24 of 24, ``make compare_fault`` failed as it must (2 of 24), ``make
 compare_lag_fault`` placed each of its four bad inputs in a lagging part,
 where the lag check rejected it, ``make compare_frozen`` matched 12 of 12
