@@ -382,6 +382,13 @@ cell_report:
 	@echo "cell_report: $(REPORT_DIR)/cell_classes.tsv, $(REPORT_DIR)/power_split.txt"
 .PHONY: cell_report
 
+# Clock tree leaves of a DEF by their root (a clock gate or the clock port) and size, with the median
+# span of their sinks, from the tree's database unless CLOCK_LEAVES_DEF names another
+CLOCK_LEAVES_DEF ?= $(BUILD_DIR)/cts.def
+clock_leaves:
+	@python3 scripts/clock_leaves.py --def $(CLOCK_LEAVES_DEF)
+.PHONY: clock_leaves
+
 # Share of cycles in which each macro group's enables are asserted, the share in which its clock
 # pins see an edge, and the clock-pin power at TT from the memories' Liberty: all of it, and the
 # part spent in cycles whose enable is low, which a gate takes out. It reads a sign-off power run.

@@ -63,8 +63,8 @@ revision A ``74714a7e...fa66`` and revision B ``0e6aa4ad...6afc``. Release
 files again with ``make gds gds_eco THREADS=4``, equal to release 1.2's.
 
 Open at this release: routed cells 263 above release 1.2's, more than the
-gates and their repair, from a clock tree with more, smaller leaves on the
-placement that the held pins give; the active window's margin (+61.7 ps in
+gates and their repair, from a clock tree with more, smaller leaves behind
+the clock gates on the placement that the held pins give; the active window's margin (+61.7 ps in
 A, below release 1.2's +76.0 ps, and +61.7 ps in B, against the plan's
 100 ps); hold buffers at macro inputs 11 (release 1.2: 3); the ungated
 delay line; our clock check, which in ``shift`` sees only the ungated macro

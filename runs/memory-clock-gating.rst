@@ -600,10 +600,26 @@ leaves, 205 of them full at 32 (the fanout lists of both tree logs; run
 rel13b's from a scratch build of commit 9ff1f97 whose revision A GDS equals
 run rel13b's). The tree log's settings lines are the same in both, and the
 half-perimeter wire after the tree's legalization is 918 326 um against
-902 781 um, so the placement that the held pins give is spread wider. That
-the 60 um limit on a leaf's diameter, not its 32 sinks, then ends the
-smaller leaves is our reading of the two fanout lists and was not checked
-further. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
+902 781 um, so the placement that the held pins give is spread wider.
+
+``make clock_leaves`` on the two tree databases (run rel13c's layout, and
+the scratch build for run rel13b) sorts the leaves by what feeds them and by
+size, with the median span (width plus height) of their sinks::
+
+   root  size   rel13c leaves  sinks  span um    rel13b leaves  sinks  span um
+   gate  large            222   5634     17.8              410   9445     32.1
+   gate  small            692   7183     31.3              244   3180     43.1
+   port  large            257   7126     13.4              241   7113     14.0
+   port  small             55    262      5.0               48    265     11.5
+
+(small: at most 16 sinks). The growth is behind the clock gates: 914
+leaves there against 654, while the leaves fed straight from the port rose
+only from 289 to 312. The small gated leaves span 31 um at the median, half
+the 60 um limit, so that limit does not end them; the tree step cut the
+gated subtrees into smaller and tighter leaves and built a shallower tree
+(7 to 10 levels against 8 to 11, latency at SS 293 to 317 ps against 319 to
+337 ps in the tree logs). Why it chose that on this placement was not
+traced. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
 exceeds release 1.2's by more than the gates and their repair, and the
 bound on routed cells set for release 1.3 is missed.
 
