@@ -617,8 +617,8 @@ leaves there against 654, while the leaves fed straight from the port rose
 only from 289 to 312. The small gated leaves span 31 um at the median, half
 the 60 um limit, so that limit does not end them; the tree step cut the
 gated subtrees into smaller and tighter leaves and built a shallower tree
-(7 to 10 levels against 8 to 11, latency at SS 293 to 317 ps against 319 to
-337 ps in the tree logs). Why it chose that on this placement was not
+(7 to 10 levels against 8 to 11, and a latency of 293 to 317 ps against 319
+to 337 ps, in the tree logs). Why it chose that on this placement was not
 traced. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
 exceeds release 1.2's by more than the gates and their repair, and the
 bound on routed cells set for release 1.3 is missed.
