@@ -2,11 +2,12 @@
 
 # clock tree
 CLOCK_PORTS = core_clk fab_clk
-# No BUFx4: with it, on the placement of release 1.3, the tree cut the window entries' gated subtrees
-# (62 registers over some 160 um) into leaves of 5 to 7 registers, each on a BUFx4, with 10 to 15
-# buffers a gate where release 1.2 had 5. Without it the core tree has 1 337 buffers in place of
-# 1 466 and 15.8 ps of skew in place of 24.1, hold repair after the tree finds 611 ends in place of
-# 974, and the layout ends with 885 cells fewer (run record of the memory clock gates, run rel13d).
+# No BUFx4: with it, on the placement of release 1.3, the tree put 110 more buffers behind the clock
+# gates than release 1.2's did, cutting some window entries' subtrees (62 registers over some 160 um)
+# into leaves of 3 to 7 registers on BUFx4 cells (15 buffers at entry 72, where release 1.2 had 5).
+# Without it the core tree has 1 337 buffers in place of 1 466 and 15.8 ps of skew in place of 24.1,
+# hold repair after the tree finds 611 ends in place of 974, and the layout ends with 885 cells
+# fewer (run record of the memory clock gates, run rel13d).
 CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The root cell also starts the tree behind each of the 167 clock gates, where a BUFx16f drove
 # two or three buffers. Leaves of up to 32 sinks within 60 um took the core tree from 2 185 to
