@@ -4,7 +4,7 @@
 CLOCK_PORTS = core_clk fab_clk
 # No BUFx4: with it, on the placement of release 1.3, the tree put 110 more buffers behind the clock
 # gates than release 1.2's did, cutting some window entries' subtrees (62 registers over some 160 um)
-# into leaves of 3 to 7 registers on BUFx4 cells (15 buffers at entry 72, where release 1.2 had 5).
+# into leaves of 3 to 7 registers, most on BUFx4 cells (15 buffers at entry 72, where release 1.2 had 5).
 # Without it the core tree has 1 337 buffers in place of 1 466 and 15.8 ps of skew in place of 24.1,
 # hold repair after the tree finds 611 ends in place of 974, and the layout ends with 885 cells
 # fewer (run record of the memory clock gates, run rel13d).
