@@ -451,7 +451,7 @@ eco_patches:
 # by side: first with the beam override bit clear, then with it set, where each difference must come
 # from a PRB that B's model lists as kept. compare_fault runs the same against a copy of B with one
 # output bit inverted once, and must fail. COMPARE_REVISED=. compares A with itself.
-# compare_lag_fault gives the lag check of random +seed=2 (doc/eco.rst, Credits of kept PRBs) four
+# compare_lag_fault gives the lag check of random +seed=2 (late change's specification, Credits of kept PRBs) four
 # bad inputs in the lagging part: one east write of A dropped, one altered, sm_data bit 0 inverted in
 # one cycle without a write, and one kept PRB that B writes there taken off B's kept list. It passes
 # only if the lag check rejects each.

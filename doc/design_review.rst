@@ -106,8 +106,8 @@ Second review
 Review of the late change
 -------------------------
 
-The beam override of revision B was reviewed from the requirements, doc/eco.rst
-and the changed cover check by a reviewer who had no part in it. The cases
+The beam override of revision B was reviewed from the requirements, the late change's
+specification (*Machakos-CUC late change (revision B)*) and the changed cover check by a reviewer who had no part in it. The cases
 worked without a fault are kept as bench runs: two, three and four intervals
 claiming one RE with the later section on either side of the start order, a
 loser that keeps the REs the winner leaves, an overlap together with an
@@ -149,10 +149,11 @@ section of a tree has its own number.
        and using the complement for the reverse maps to 59 cells fewer and was
        not made, since the RTL and its tests were fixed before the ECO ran.
        The ECO patches the overlap condition once instead of each output bit,
-       and adds 377 cells, 380 with the write guard of E1 (runs/eco-layout.rst).
+       and adds 377 cells, 380 with the write guard of E1 (run record *The late change on the
+       routed database*).
      - sign-off goal ``eco_cells`` of ``signoff/cuc_eco.toml``
    * - E3
-     - doc/eco.rst said that a cover check usually comes 11 or more cycles
+     - The late change's specification said that a cover check usually comes 11 or more cycles
        after its beat is accepted; in back-to-back traffic it came after 8.
      - low
      - Document corrected. The switching rule rests only on the minimum of
@@ -215,14 +216,14 @@ without a register.
      - low
      - The record gives the worst enable's arrival after its launching clock
        in both layouts.
-     - runs/memory-clock-gating.rst
+     - run record *Memory clock gates*
    * - G4
      - The synthesis counts had no stated baseline, so 18 gates and 3 more
        cells did not add up.
      - low
      - The plan labels each count. The frozen RTL gives 75 534 cells, the 18
        gates 75 537, since the rest of the netlist came out 15 cells smaller.
-     - synthesis log of each run in runs/memory-clock-gating.rst
+     - synthesis log of each run in the run record *Memory clock gates*
    * - G5
      - Revision A is no longer commit 5e987ef alone, so an ECO patch and
        proof based on it would miss the gated macro clocks.

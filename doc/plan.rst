@@ -323,7 +323,7 @@ therefore has the period less that lead, that setup and the uncertainty
 (30 ps), and so about 100 ps less than a path to a macro input (below).
 The worst enable, of a bitmap, reached its gate 723 ps after its launching
 clock at global route. Its gate's clock came 199 ps ahead and asked 62 ps,
-which left 26 ps (runs/memory-clock-gating.rst), so no enable is registered
+which left 26 ps (run record *Memory clock gates*), so no enable is registered
 earlier and no exception covers the gates.
 
 The gate is transparent. At an edge with ``ce_in`` low the kit's model of the

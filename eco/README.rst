@@ -1,7 +1,7 @@
 Revision B patches
 ==================
 
-The late change (doc/eco.rst) is kept as one unified diff for each source
+The late change (*Machakos-CUC late change (revision B)*) is kept as one unified diff for each source
 tree: rtl.patch, model.patch and tb.patch. ``make eco_sources`` copies rtl/,
 model/ and tb/ to build/cuc_eco/src/ and applies them there with
 ``patch -p1``. They apply the same way from the repository root.

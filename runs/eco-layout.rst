@@ -195,7 +195,7 @@ the change.
 The write guard of release 1.1
 ------------------------------
 
-Review finding E1 (doc/design_review.rst) asked that an all-ones write to
+Review finding E1 (*Machakos-CUC design review*) asked that an all-ones write to
 ``IRQ_ENABLE`` never turn the override on. Revision B now takes bit 16 only
 from a write with bit 17 at 0 (the late change's specification, Register).
 In the RTL this is one term on the enable of the override flop's input mux

@@ -2,7 +2,7 @@ Outline at RTL freeze and the first full sign-off
 =================================================
 
 The RTL was frozen at commit 5e987ef and the outline derived from 52%
-utilization at start (doc/plan.rst, Floorplan). The block was then taken to
+utilization at start (*Machakos-CUC plan*, Floorplan). The block was then taken to
 GDS on the new outline three times, each time with the fixes that the
 previous pass's reports called for, and ``make signoff`` ran end to end on
 the last one (run7, commit 162d038).

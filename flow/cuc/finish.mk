@@ -11,7 +11,7 @@ CLOCK_PORTS = core_clk fab_clk
 CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The root cell also starts the tree behind each of the 167 clock gates, where a BUFx16f drove
 # two or three buffers. Leaves of up to 32 sinks within 60 um took the core tree from 2 185 to
-# 1 354 buffers at the same skew (runs/power-recovery.rst).
+# 1 354 buffers at the same skew (run record Power and area recovery).
 CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 32
 CTS_CLUSTER_DIAMETER = 60
