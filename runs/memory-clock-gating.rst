@@ -621,7 +621,8 @@ gated subtrees into smaller and tighter leaves and built a shallower tree
 to 337 ps, in the tree logs). Why it chose that on this placement was not
 traced. Setup and repair buffers rose by 367 over release 1.2. The gates themselves are 18 cells, so the routed count
 exceeds release 1.2's by more than the gates and their repair, and the
-bound on routed cells set for release 1.3 is missed.
+bound on routed cells set for release 1.3 is missed in this run; run
+rel13d, below, traces the cause and meets it.
 
 ``make macro_paths`` on the working build of commit d6285c4, whose GDS
 equals run rel13c's, read the 20 worst setup paths at SS into and out of
@@ -656,12 +657,351 @@ found its inverted bit.
 The GDS SHA-256 of run rel13c are in the hand-off (GDS checksums),
 revision A ``74714a7e...fa66`` and revision B ``0e6aa4ad...6afc``.
 
+Clock tree without BUFx4: run rel13d
+------------------------------------
+
+Where the extra cells came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was rebuilt from its tag (revision A, ``THREADS=4``, in a
+scratch folder; its GDS equals release 1.2's, ``b30d3953...8f4b``), and its
+stage databases were counted against run rel13c's, which has the same pins.
+Up to the tree the two layouts differ by 15 instances (90 933 against
+90 948). The difference then grows at each stage after it:
+
+::
+
+   stage                      release 1.2 rebuild   run rel13c   difference
+   placed and repaired                     90 933       90 948          +15
+   clock tree                              +1 429       +1 520          +91
+   repair after the tree                   +1 345       +1 417          +72
+   global route and its repair               +566         +651          +85
+   at global route                         94 273       94 536         +263
+
+Behind the 167 clock gates that both revisions have, the tree of run rel13c
+put 1 146 buffers where the rebuild put 1 036, 66 of the extra ones behind
+the window entries' 120 gates. The window entries' subtrees hold 62
+registers each, spread over some 160 um. At entry 72 the rebuild had 4
+leaves of 13 to 20 registers, each on a BUFx12f, under one more BUFx12f (5
+buffers), and run rel13c 11 leaves of 3 to 7 registers, ten of them on
+BUFx4 cells, a level deeper, with 15 buffers in all. The
+tree's skew at the registers was 24.1 ps, and the hold repair after the tree
+found 974 ends to pad (the rebuild 1 207, with 23.6 ps). These counts come
+from the tree and repair logs and from the tree databases (a count of the
+buffers behind each gate, made for this record and not kept in the
+repository).
+
+Trials
+~~~~~~
+
+Each trial ran the stages from the tree on, from run rel13c's placed
+database, with one change to the tree step, at ``THREADS=4``:
+
+::
+
+   change to the tree step                          core tree   after tree repair   at global route
+   none (run rel13c)                                    1 466              93 885            94 536
+   skew limit of 56 ps, which the tree step named       1 466              93 885                 -
+   no waiting of one tree for another to spare hold     1 466              93 885                 -
+   tree built without regard to the data paths          1 375              94 116                 -
+   slew aim of 50 ps at the leaves                      1 898              94 295            95 317
+   BUFx8 as the leaf driver                             1 459              93 987            95 097
+   BUFx4 left out of the tree's cells                   1 337              93 192            93 651
+
+The first two left the tree as it was. A tree blind to the data paths had
+fewer buffers but a later clock (346 to 366 ps against 293 to 317 ps) and
+more repair after it; a looser slew aim and a stronger leaf driver each
+cost more cells. With BUFx4 left out the tree has 1 337 core buffers and
+15.8 ps of skew, 1 047 of its buffers stand behind the gates (736 behind
+the window entries'), entry 72 has 7 leaves of 6 to 13 registers, six of
+them on BUFx8 cells (9 buffers), and the hold repair after the tree finds 611 ends. The flow's own
+estimates at the end of the layout were unchanged within a picosecond:
+setup at SS +44.0 ps (+44.2 in run rel13c), hold at FF +15.8 ps (+16.3),
+the window's worst path +49.8 ps (+50.0). Commit b6124a9 takes BUFx4 out
+of the tree's cells (the layout settings, clock tree); the release 1.2
+settings that chose leaves of up to 32 registers within 60 um stay.
+
+The run
+~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran from a
+clean clone of commit b6124a9 with an empty build folder (run rel13d,
+114 minutes). ``make release THREADS=4 SIGNOFF_JOBS=8`` followed on the
+same build and was still running when this was written. Revision A ended with SIGNOFF
+PASS (28 passed), the record check writing the moved figures, and all five
+of our own checks passed: the floorplan check found every port on its table
+entry and 86 181 cells, and the clock check put the macros 26.3 ps (func)
+and 41.5 ps (shift) ahead of the port registers at SS. Revision B, made by ``make eco`` on that database in the
+same run, ended with SIGNOFF PASS (29 passed), its frozen check counting 380
+cells added or moved (379 added, 1 moved), 87 removed and 752 nets
+rerouted, with the ports, pins, outline and clock tree unchanged, and all
+five of our own checks passed on it too (macros 26.5 ps and 41.8 ps ahead
+at SS).
+
+The figures below come from that run's sign-off reports, and from ``make
+cell_report`` and ``make loop_report`` on them. ``make macro_paths``,
+``make clock_leaves`` and revision B's equivalence, gate-level and
+comparison runs ran on a working build of the same commit at the same
+thread count, whose final DEFs and GDS files equal run rel13d's.
+
+.. list-table:: Before and after, revisions A and B (macro figures are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - A, rel12
+     - A, rel13c
+     - A, rel13d
+     - B, rel12
+     - B, rel13c
+     - B, rel13d
+   * - Workload power at TT (mW)
+     - 160.96
+     - 114.09
+     - 114.10
+     - 160.97
+     - 114.10
+     - 114.10
+   * - clock network
+     - 5.87
+     - 5.59
+     - 5.62
+     - 5.87
+     - 5.59
+     - 5.62
+   * - registers
+     - 10.94
+     - 11.00
+     - 11.00
+     - 10.94
+     - 11.00
+     - 11.00
+   * - combinational logic and ties
+     - 1.05
+     - 1.01
+     - 1.01
+     - 1.05
+     - 1.01
+     - 1.01
+   * - hold buffers
+     - 0.28
+     - 0.29
+     - 0.28
+     - 0.28
+     - 0.29
+     - 0.28
+   * - other buffers
+     - 0.28
+     - 0.26
+     - 0.26
+     - 0.28
+     - 0.26
+     - 0.26
+   * - macros, with the stated 70.00
+     - 142.54
+     - 95.94
+     - 95.93
+     - 142.54
+     - 95.94
+     - 95.93
+   * - Routed cells, taps, fill and macros left out
+     - 86 803
+     - 87 066
+     - 86 181
+     - 87 089
+     - 87 351
+     - 86 473
+   * - logic and tie cells
+     - 54 713
+     - 54 565
+     - 54 556
+     - 54 983
+     - 54 832
+     - 54 824
+   * - registers
+     - 20 345
+     - 20 345
+     - 20 345
+     - 20 348
+     - 20 348
+     - 20 348
+   * - setup and repair buffers
+     - 6 568
+     - 6 935
+     - 6 728
+     - 6 574
+     - 6 936
+     - 6 729
+   * - clock buffers (core, fabric)
+     - 1 429 (1 380, 49)
+     - 1 520 (1 474, 46)
+     - 1 404 (1 345, 59)
+     - 1 429
+     - 1 520 (1 474, 46)
+     - 1 404 (1 345, 59)
+   * - clock gates
+     - 167
+     - 185
+     - 185
+     - 167
+     - 185
+     - 185
+   * - hold buffers
+     - 2 927
+     - 2 918
+     - 2 369
+     - 2 934
+     - 2 932
+     - 2 389
+   * - at scan inputs
+     - 172
+     - 206
+     - 248
+     - 172
+     - 206
+     - 248
+   * - at functional D pins
+     - 2 134
+     - 2 097
+     - 1 520
+     - 2 136
+     - 2 097
+     - 1 520
+   * - at macro inputs
+     - 3
+     - 11
+     - 8
+     - 3
+     - 11
+     - 8
+   * - on port paths
+     - 366
+     - 347
+     - 352
+     - 366
+     - 347
+     - 352
+   * - ahead of other logic
+     - 252
+     - 257
+     - 241
+     - 257
+     - 271
+     - 261
+   * - Standard-cell area (um2)
+     - 14 284.6
+     - 14 287.4
+     - 14 251.7
+     - 14 313.2
+     - 14 314.5
+     - 14 279.3
+   * - Wire length (um)
+     - 1 018 399
+     - 982 336
+     - 980 136
+     - 1 021 672
+     - 985 281
+     - 983 096
+   * - Setup at SS, func (ps)
+     - +55.5
+     - +33.6
+     - +36.8
+     - +50.8
+     - +31.5
+     - +36.2
+   * - Hold at FF, func and shift (ps)
+     - +14.9
+     - +14.7
+     - +16.9
+     - +14.5
+     - +14.8
+     - +16.9
+   * - Static drop, VDD and VSS
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+     - 2.27%, 2.22%
+   * - SLVT share
+     - 7.0%
+     - 7.6%
+     - 7.4%
+     - 7.0%
+     - 7.6%
+     - 7.4%
+   * - Active window's own worst path at SS (ps)
+     - +76.0 (``fallen[2]``)
+     - +61.7 (``fallen[2]``)
+     - +59.1 (``fallen[2]``)
+     - +45.7 (``w_re_beam[22]``)
+     - +61.7 (``fallen[2]``)
+     - +48.4 (``w_re_beam[20]``)
+   * - ECO cells added and moved (at most 400)
+     -
+     -
+     -
+     - 376
+     - 372
+     - 380
+
+Routed cells fell to 86 181 in revision A, 622 below release 1.2's 86 803
+and 885 below run rel13c's, and to 86 473 in revision B (release 1.2:
+87 089). The bound set for release 1.3, no more than release 1.2's count
+plus the gates and their repair, is met. Against run rel13c the clock tree
+has 116 buffers fewer (1 345 core, 59 fabric, the 8 buffers at the delay
+line's pins included), hold buffers fell by 549, most of them at
+functional D pins (2 097 to 1 520, release 1.2 2 134), and setup and repair
+buffers by 207. Setup at SS rose to +36.8 ps (A) and +36.2 ps (B), hold at
+FF to +16.9 ps in both; the static drop (2.27% and 2.22%, at a delay-line
+macro), the SLVT share (7.4%) and the workload power (114.10 mW, the clock
+network 5.62 mW against 5.59) barely moved. Hold buffers at macro inputs
+are 8 (release 1.2: 3, run rel13c: 11).
+
+The window's own worst path is +59.1 ps at ``fallen[2]`` in revision A,
+2.6 ps below run rel13c's and still below release 1.2's +76.0 ps, for the
+cause given above (the gated RTL's netlist maps the loop's worst path
+slower). In revision B it is +48.4 ps at ``w_re_beam[20]``, above release
+1.2's +45.7 ps; revision A's ``fallen[2]`` path follows at +59.4 ps.
+
+``make clock_leaves`` on the tree database of the working build::
+
+   root  size   rel13d leaves  sinks  span um
+   gate  large            245   6287     18.8
+   gate  small            612   6338     32.8
+   port  large            242   7158     13.8
+   port  small             48    227      6.8
+
+857 leaves behind the gates against 914 in run rel13c, 290 from the port
+against 312. ``make macro_paths`` on the same build read the 20 worst
+setup paths at SS into and out of the macros and through the gates'
+enables: into a macro +44.0 ps after the tree and +32.9 ps after global
+route (a bitmap's address), out of a macro +534.8 and +489.9 ps, gate
+enable +53.1 and +49.1 ps.
+
+On the working build, ``make equiv_eco`` gave EQUIVALENT, ``make
+gate_bench_eco`` passed 12 of 12 runs, ``+test=override`` with review
+finding E1's case among them, ``make compare`` passed 24 of 24, ``make
+compare_fault`` failed as it must (2 of 24), ``make compare_lag_fault``
+placed each of its four bad inputs in a lagging part, where the lag check
+rejected it, ``make compare_frozen`` matched 12 of 12 runs at every output
+in every cycle, and ``make compare_frozen_fault`` found its inverted bit.
+The ECO's own summary: 379 cells added (the patch's 3 registers and 353
+gates, 6 fanout and 17 repair buffers), 87 removed, 588 nets rerouted; the
+new flops joined existing clock leaves and chains (``u_regs/beam_override``
+on ``clknet_leaf_37_fab_clk`` ahead of ``u_fab_reset/stage1``, and the two
+synchronizer stages on core leaves 82 and 104).
+
+The GDS SHA-256 of run rel13d are in the hand-off (GDS checksums), revision
+A ``94373dc2...431b`` and revision B ``e3a9f402...b9a0``.
+
+
 Open
 ~~~~
 
-Routed cells exceed release 1.2's by 263, more than the gates and their
-repair (above). The window's own worst path is +61.7 ps in revision A, below
-release 1.2's +76.0 ps, with its cause above. Hold buffers at macro inputs
-are 11, not near 3. The delay line stays ungated. In ``shift`` our clock
-check cannot see the gated macro pins (above). The enable of each gate is
-timed by the sign-off alone, not by a budget check of our own.
+The routed cells are below release 1.2's since run rel13d (above). The
+window's own worst path is +59.1 ps in revision A, below release 1.2's
++76.0 ps, with its cause above, and short of the plan's 100 ps in both
+revisions. Hold buffers at macro inputs are 8, not near 3. The delay line
+stays ungated. In ``shift`` our clock check cannot see the gated macro pins
+(above). The enable of each gate is timed by the sign-off alone, not by a
+budget check of our own.
