@@ -281,6 +281,26 @@ hand.
      - 0
      - 27 891
      - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13d (revision A)
+     - b6124a9
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, clock tree without BUFx4, 86 181 routed cells
+     - +36.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 27 828
+     - `memory clock gates <memory-clock-gating.rst>`_
+   * - rel13d (revision B)
+     - b6124a9
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 380 ECO cells), own checks 5 of 5
+     - +36.2
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 27 856
+     - `memory clock gates <memory-clock-gating.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
