@@ -295,10 +295,14 @@ memory grants every free entry again and the block counts from zero. Without
 it, a core reset alone would lose the credits that the block held unused, and
 the east port could stop for good.
 
-Each clock gets one tree from its port, built from ``BUFx4``, ``BUFx8`` and
+Each clock gets one tree from its port, built from ``BUFx8`` and
 ``BUFx12f`` cells (LVT), with a ``BUFx12f`` at the root of the tree and at
 the root of the subtree behind each clock gate. A leaf drives up to 32
-register clock pins within 60 um. Trunks two or more levels above the
+register clock pins within 60 um. From release 1.3.1 on the tree has no
+``BUFx4``: with it, the tree cut some of the subtrees behind the clock gates
+into leaves of a few registers each, which cost more buffers and more skew
+and so more hold buffers (run record *Memory clock gates*, Clock tree
+without BUFx4). Trunks two or more levels above the
 registers are routed at double width and spacing.
 
 Each 256x64 macro (descriptor banks, tree banks, bitmaps) is clocked through
