@@ -738,6 +738,20 @@ rerouted, with the ports, pins, outline and clock tree unchanged, and all
 five of our own checks passed on it too (macros 26.5 ps and 41.8 ps ahead
 at SS).
 
+Excerpt of the run's sign-off log (``../signoff.log`` beside the clone):
+
+::
+
+   PASS  slack        36 of 36 items passed, 933 s
+   PASS  ir           2 of 2 items passed, 2185 s
+   PASS  drc          3 of 3 items passed, 2404 s
+   SIGNOFF PASS cuc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed
+   PASS  frozen       5 of 5 items passed, 397 s
+   PASS  slack        36 of 36 items passed, 1098 s
+   SIGNOFF PASS cuc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed
+
 The figures below come from that run's sign-off reports, and from ``make
 cell_report`` and ``make loop_report`` on them. ``make macro_paths``,
 ``make clock_leaves`` and revision B's equivalence, gate-level and
