@@ -678,7 +678,7 @@ Up to the tree the two layouts differ by 15 instances (90 933 against
    global route and its repair               +566         +651          +85
    at global route                         94 273       94 536         +263
 
-Behind the 167 clock gates that both revisions have, the tree of run rel13c
+Behind the 167 clock gates that both layouts have, the tree of run rel13c
 put 1 146 buffers where the rebuild put 1 036, 66 of the extra ones behind
 the window entries' 120 gates. The window entries' subtrees hold 62
 registers each, spread over some 160 um. At entry 72 the rebuild had 4
@@ -714,8 +714,9 @@ more repair after it; a looser slew aim and a stronger leaf driver each
 cost more cells. With BUFx4 left out the tree has 1 337 core buffers and
 15.8 ps of skew, 1 047 of its buffers stand behind the gates (736 behind
 the window entries'), entry 72 has 7 leaves of 6 to 13 registers, six of
-them on BUFx8 cells (9 buffers), and the hold repair after the tree finds 611 ends. The flow's own
-estimates at the end of the layout were unchanged within a picosecond:
+them on BUFx8 cells (9 buffers), and the hold repair after the tree finds 611 ends. On the whole layout of
+commit b6124a9 (a working build), the flow's own estimates at its end were
+unchanged within a picosecond:
 setup at SS +44.0 ps (+44.2 in run rel13c), hold at FF +15.8 ps (+16.3),
 the window's worst path +49.8 ps (+50.0). Commit b6124a9 takes BUFx4 out
 of the tree's cells (the layout settings, clock tree); the release 1.2
