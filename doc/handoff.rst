@@ -109,8 +109,8 @@ arrival, which is where the port budgets count from (the plan, Ports). These
 files time the block alone, and the level above budgets its own side.
 
 The netlist is written from the final database and contains every instance
-of the layout, with fill (656 268) and taps (7 448) (revision A, final DEF
-of run rel13c). The GDS is the final DEF streamed with the kit's layer map and cell
+of the layout, with fill (657 486) and taps (7 448) (revision A, final DEF
+of run rel13d). The GDS is the final DEF streamed with the kit's layer map and cell
 layouts. The kit has no layout for the ``fakeram_256x64`` and
 ``fakeregfile_64x64`` macros, and they stay empty cells in both GDS files.
 
@@ -121,7 +121,7 @@ The outline is 284.31 x 189.54 um and the core sits 2.16 um inside it on
 every side (the plan, Floorplan). The pins below are read from the final DEF
 of run rel12 (commit c340092, release 1.2). Release 1.3 draws every signal
 pin from a table generated from that DEF (the plan, Ports), and the
-floorplan check of run rel13c found every port of both revisions on its
+floorplan check of run rel13d found every port of both revisions on its
 table entry, so the pins are those of release 1.2. Positions are in um from
 the outline's south-west corner. West and east pins stay between the north and south macro rows, from
 y = 56.16 to 133.38 um, where the router can reach them.
@@ -206,8 +206,8 @@ sources: 109 points on ``VDD`` and 107 on ``VSS``, each at the centre of a
 strap (``VDD`` at x = 21, y = 11.56 um for the first). The points at x = 181
 and 221 um that would fall on the keep-out's rows are left out. The points
 are written by ``make power_sources`` from the grid into the sign-off's
-power configuration (signoff/cuc_power.toml). With them, run rel13c's
-sign-off (commit d6285c4) gave revision A a static drop of 2.27% on ``VDD``
+power configuration (signoff/cuc_power.toml). With them, run rel13d's
+sign-off (commit b6124a9) gave revision A a static drop of 2.27% on ``VDD``
 and 2.22% on ``VSS`` against the limit of 3% (21 mV), with the worst point
 at a delay-line macro. The chip's own drop up to these points
 comes on top of that.
@@ -261,11 +261,11 @@ ECO, comparison and equivalence
 
 The ECO is ``flow/cuc/eco.tcl`` with the patch that ``scripts/eco_patch.py``
 computes from revision A's routed netlist and revision B's synthesis, run by
-``make eco``. On revision A's final database of release 1.3 (run rel13c,
-commit d6285c4) it adds 372 cells that stay in the layout, removes 87 and
-reroutes 580 nets, by its own summary, and the sign-off's frozen check
-counts 372 cells added or moved (The late change on the routed
-database). ``make
+``make eco``. On revision A's final database of release 1.3.1 (run rel13d,
+commit b6124a9) it adds 379 cells that stay in the layout, removes 87 and
+reroutes 588 nets, by its own summary, and the sign-off's frozen check
+counts 380 cells added or moved (379 added, 1 moved; The late change on the
+routed database). ``make
 equiv_eco`` proves revision B's routed netlist equivalent to the changed
 RTL. The cycle comparison (``make compare``) matches revision A in every
 cycle of all twelve bench runs with the bit clear. With the bit set it
@@ -287,16 +287,17 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - ``74714a7efd3f12b8694442ac32617c5582f912057cee59f615cf840a35ecfa66``
+     - ``94373dc2adfa2f3b549431c6c41682f2b9c2d7499e0958ffd18f1db7d287431b``
    * - B
      - ``build/cuc_eco/final.gds``
-     - ``0e6aa4ad2389eb69f743f8bc5af597a1470985a7f883e14617ac612e232d6afc``
+     - ``e3a9f4027595263f8a1cb57faef5bf4afd1cfd427e374d3f6874a1cf7937b9a0``
 
-Each value is the SHA-256 of the file that ``make signoff`` of release 1.3
-built and judged (run rel13c, from a clean clone of commit d6285c4; Releases,
-Release 1.3), and that ``make release`` judged on the same build. The GDS is
+Each value is the SHA-256 of the file that ``make signoff`` of release 1.3.1
+built and judged (run rel13d, from a clean clone of commit b6124a9; Releases,
+Release 1.3.1), and that ``make release`` judged on the same build. The GDS is
 written without the time of writing, so a build from the same sources gives
 the same file. A working build of both revisions from the same commit at the
-same thread count gave the same checksums. The files of release 1.2
+same thread count gave the same checksums. The files of release 1.3
+(``74714a7e...fa66`` and ``0e6aa4ad...6afc``), of release 1.2
 (``b30d3953...8f4b`` and ``1ecc68ff...1e25``) and of release 1.1 are listed
 in Releases.

@@ -5,6 +5,82 @@ A release of Machakos-CUC is a tagged commit of this repository. Each note
 below keeps what the release delivered, the runs that judged it and what was
 open at the time, newest first.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the commit tagged ``v1.3.1``. It delivers both revisions of
+release 1.3, on the same RTL, period, limits, margins, outline, keep-out
+and pins, with the clock tree built from BUFx8 and BUFx12f cells alone
+(commit b6124a9; run record *Memory clock gates*, Clock tree without BUFx4).
+Release 1.3 missed one bound of its job: routed cells no more than release
+1.2's plus the memory clock gates and their repair. Its tree had cut some of
+the gated subtrees into small leaves on BUFx4 cells, with 110 more buffers
+behind the clock gates than release 1.2's. Without BUFx4 the tree has 116
+buffers fewer than release 1.3's and less skew (15.8 against 24.1 ps at
+the tree), the hold repair after it pads 611 ends in place of 974, and both
+revisions end with fewer routed cells than release 1.2. The tagged
+commit's sources equal those of the signed-off commit b6124a9 but for comments in the Makefile and the clock tree
+settings; the rest that changed since is docs, the recorded figures, the
+pictures and an equivalence excerpt.
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran once from
+a clean clone of commit b6124a9, with an empty build folder (run rel13d,
+114 minutes). It ended with SIGNOFF PASS for revision A (28 passed) and for
+revision B (29 passed), the record check writing the moved figures, and
+all 5 of our own checks passed on each. ``make
+release`` then ran on the same build (89 minutes; it rebuilt nothing) and
+gave SIGNOFF PASS for revision A (29 passed, the record check comparing all
+17 figures) and for revision B (30 passed, record 18 of 18). The figures that run
+rel13d recorded are in runs/signoff.csv (commit 7fbb6d5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (A, B)
+     - Release 1.3 (A, B)
+     - Release 1.3.1 (A, B)
+   * - Workload power at TT (macros' part an estimate)
+     - 160.96, 160.97 mW
+     - 114.09, 114.10 mW
+     - 114.10, 114.10 mW
+   * - Routed cells, taps, fill and macros left out
+     - 86 803, 87 089
+     - 87 066, 87 351
+     - 86 181, 86 473
+   * - Hold buffers
+     - 2 927, 2 934
+     - 2 918, 2 932
+     - 2 369, 2 389
+   * - Clock buffers
+     - 1 429
+     - 1 520, 1 520
+     - 1 404, 1 404
+   * - Setup at SS, hold at FF
+     - +55.5/+14.9, +50.8/+14.5 ps
+     - +33.6/+14.7, +31.5/+14.8 ps
+     - +36.8/+16.9, +36.2/+16.9 ps
+   * - Active window's own worst path at SS
+     - +76.0, +45.7 ps
+     - +61.7, +61.7 ps
+     - +59.1, +48.4 ps
+   * - ECO cells added and moved
+     - 376
+     - 372
+     - 380
+
+The GDS checksums of run rel13d are in the hand-off (GDS checksums),
+revision A ``94373dc2...431b`` and revision B ``e3a9f402...b9a0``. Release
+1.2 stays buildable from its tag: revision A rebuilt from ``v1.2`` in this
+release's session (``THREADS=4``) gave release 1.2's GDS, ``b30d3953...8f4b``.
+
+Open at this release: the active window's margin (+59.1 ps in A, below
+release 1.2's +76.0 ps for the cause in the run record, and +48.4 ps in
+B, against the plan's 100 ps); hold buffers at macro inputs 8 (release 1.2:
+3); the ungated delay line; our clock check, which in ``shift`` sees only
+the ungated macro pins, and the gates' enables, timed by the sign-off
+alone. The known weaknesses of release 1.2 otherwise stand.
+
 Release 1.3
 -----------
 
@@ -69,7 +145,8 @@ A, below release 1.2's +76.0 ps, and +61.7 ps in B, against the plan's
 100 ps); hold buffers at macro inputs 11 (release 1.2: 3); the ungated
 delay line; our clock check, which in ``shift`` sees only the ungated macro
 pins, and the gates' enables, timed by the sign-off alone. The known
-weaknesses of release 1.2 otherwise stand.
+weaknesses of release 1.2 otherwise stand. Release 1.3.1 meets the bound on
+routed cells.
 
 Release 1.2
 -----------

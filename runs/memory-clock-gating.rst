@@ -727,8 +727,8 @@ The run
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran from a
 clean clone of commit b6124a9 with an empty build folder (run rel13d,
-114 minutes). ``make release THREADS=4 SIGNOFF_JOBS=8`` followed on the
-same build and was still running when this was written. Revision A ended with SIGNOFF
+114 minutes), followed by ``make release THREADS=4 SIGNOFF_JOBS=8`` on the
+same build (89 minutes; it rebuilt nothing). Revision A ended with SIGNOFF
 PASS (28 passed), the record check writing the moved figures, and all five
 of our own checks passed: the floorplan check found every port on its table
 entry and 86 181 cells, and the clock check put the macros 26.3 ps (func)
@@ -737,7 +737,10 @@ same run, ended with SIGNOFF PASS (29 passed), its frozen check counting 380
 cells added or moved (379 added, 1 moved), 87 removed and 752 nets
 rerouted, with the ports, pins, outline and clock tree unchanged, and all
 five of our own checks passed on it too (macros 26.5 ps and 41.8 ps ahead
-at SS).
+at SS). ``make release`` gave SIGNOFF PASS for revision A (29 passed, the
+record check comparing all 17 figures) and revision B (30 passed, record 18
+of 18), and left runs/signoff.csv and both GDS files as the sign-off had
+them. Release 1.3.1 is this layout (Releases).
 
 Excerpt of the run's sign-off log (``../signoff.log`` beside the clone):
 

@@ -283,7 +283,7 @@ hand.
      - `memory clock gates <memory-clock-gating.rst>`_
    * - rel13d (revision A)
      - b6124a9
-     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, clock tree without BUFx4, 86 181 routed cells
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, clock tree without BUFx4, 86 181 routed cells; ``make release``: SIGNOFF PASS (29 passed)
      - +36.8
      - 0
      - +16.9
@@ -293,7 +293,7 @@ hand.
      - `memory clock gates <memory-clock-gating.rst>`_
    * - rel13d (revision B)
      - b6124a9
-     - the ECO in the same run: SIGNOFF PASS (29 passed, 380 ECO cells), own checks 5 of 5
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 380 ECO cells), own checks 5 of 5; ``make release``: SIGNOFF PASS (30 passed)
      - +36.2
      - 0
      - +16.9
