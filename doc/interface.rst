@@ -178,7 +178,7 @@ One beat carries one parsed section, or a cutoff when bit 63 is set.
      - zero
    * - 34:26
      - PRB count
-     - 0 means from start PRB to the end of the carrier
+     - 0 means from start PRB to the stream's PRB count
      - zero
    * - 46:35
      - reMask
@@ -202,7 +202,7 @@ but not including, offset + start PRB + count, on symbols start symbol to
 start symbol + count - 1. The stream's offset and PRB count come from its
 ``STREAM_CFG`` register. A section that breaks any rule of the table, or
 whose interval ends beyond the stream's PRB count, is dropped and counted
-as ``CP_FORMAT``. A cutoff with a nonzero reserved field is also counted as
+as ``CP_FORMAT``. A cutoff with any nonzero bit in 62:9 is counted as
 ``CP_FORMAT`` and ignored.
 
 Slot buffers
@@ -232,11 +232,11 @@ arrival order.
      - filling another slot T'
      - the n sections of T' are discarded and counted n times as ``CP_ABANDONED``, then the section starts the fill of T
    * - section
-     - T cut off (building, or its tree is ready)
+     - T cut off (building, or its tree is ready), whatever the descriptor half holds
      - dropped, ``CP_LATE``
    * - section
      - building another slot
-     - held: ``cp_tready`` stays low until that build ends
+     - waits in the block until that build ends, and ``cp_tready`` falls once two more beats are taken behind it
    * - cutoff
      - filling T, or free
      - T's tree is built from its n sections (n may be 0)
@@ -244,7 +244,10 @@ arrival order.
      - filling another slot T'
      - T' is discarded as above, then an empty tree is built for T
    * - cutoff
-     - T cut off already
+     - building another slot
+     - waits as a section does, then T's tree is built
+   * - cutoff
+     - T cut off already, whatever the descriptor half holds
      - ignored, ``CP_LATE``
 
 When a cutoff is accepted, the tree half of its buffer is invalidated at
@@ -272,9 +275,9 @@ first beat of a packet is the first after reset or after a beat with
    * - 8:5
      - slot number
    * - 12:9
-     - symbol, 0 to 13
+     - symbol, 0 to 13 (a close with a symbol above 13 is forbidden)
    * - 21:13
-     - start PRB of the stream
+     - start PRB of the stream (ignored on a close)
    * - 30:22
      - PRB count, 1 to 273 (ignored on a close)
    * - 31
@@ -351,9 +354,16 @@ A close that is not later than the stream's last one is counted as
 ``CLOSE_IGNORED`` and changes nothing. Otherwise it becomes the last close,
 and ``UP_MISSING`` grows by the number of grid PRBs that the stream's tree
 for T allocates at symbol y (the union of its intervals there) less the
-number of PRBs written for (T, y). With no ready tree for T, nothing is
-allocated. With no PRB of (T, y) received, nothing was written, so every
-allocated PRB counts as missing. A close of symbol 13 frees the tree.
+number of PRBs written for (T, y) (never below zero, and PRBs written for
+(T, y) under an earlier tree of that slot number count as written). With no
+ready tree for T, nothing is allocated. With no PRB of (T, y) received,
+nothing was written, so every allocated PRB counts as missing. A close also
+ends the received marks of its symbol.
+
+A close takes effect in beat order, within 19 cycles of its acceptance under
+the conditions of the latency bound. A C-plane beat of its slot taken before
+then may still find the tree. A close of symbol 13 frees its slot's tree only
+if that tree is ready then.
 
 Each stream tracks the received PRBs of at most two symbols, one of each
 parity. A PRB of a new symbol that is written replaces what the stream held
@@ -378,9 +388,15 @@ East credits
 
 The block writes only with a credit in hand. It starts from zero credits and
 gains one in every cycle with ``sm_credit`` high, up to 64 outstanding; a
-credit beyond 64 is ignored. A PRB that is dropped uses no credit. With no
-credits the PRBs wait in the delay line, and ``up_tready`` falls once the
-delay line is full. Nothing is lost.
+credit beyond 64 is ignored. A credit that comes in the cycle of a write
+while 64 are held is kept. A PRB that is dropped uses no credit.
+
+The U-plane input takes the first beat of a section only while the block
+holds a credit beyond those held for the PRBs between the delay line and the
+east port, and while the PRBs ahead of it can reach the east port within the
+latency bound. The other beats of a section are taken while the delay line
+has room. With no credit the input takes no first beat at all, and with one
+it takes one section. Nothing is lost.
 
 ``sm_init`` is high from the second ``core_clk`` edge after ``core_rst_n``
 falls until the core leaves reset. While it is high the memory must drop
@@ -392,8 +408,9 @@ Latency and rate
 
 While the east port has credit, the first PRB of an accepted section is on
 the east port at most 19 ``core_clk`` cycles after its first beat was
-accepted. The bound covers a section when no PRB ahead of it has waited for
-a credit since that first beat, and a credit counts from the cycle after
+accepted. The bound holds for a section while the block holds at least eight
+credits, counted at the port, in every cycle from its first beat's
+acceptance to that write, and a credit counts from the cycle after
 ``sm_credit`` brings it. The U-plane input takes one beat every cycle for sections of four
 PRBs or more. First beats of sections are taken at least four cycles apart,
 so shorter sections cost throughput, and a close beat also takes four
@@ -431,12 +448,12 @@ value is checked, and other writes complete with no wait state.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit k set by an event of counter k (k from 2 to 15), write 1 to clear
+     - bit k is set whenever counter k grows (k from 2 to 15), write 1 to clear, bits 1:0 read as 0
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq``. In revision B, bit 16 is ``BEAM_OVERRIDE``, written only when bit 17 of the data is 0, and bits 31:17 are reserved, read as 0 and written as 0 (Machakos-CUC late change (revision B), Register)
+     - bit k enables ``IRQ_STATUS`` bit k onto ``ahb_irq``, bits 1:0 read as 0. In revision B, bit 16 is ``BEAM_OVERRIDE``, written only when bit 17 of the data is 0, and bits 31:17 are reserved, read as 0 and written as 0 (Machakos-CUC late change (revision B), Register)
    * - 0x010
      - ``ERR0``
      - RO
@@ -446,7 +463,7 @@ value is checked, and other writes complete with no wait state.
      - ``ERR1``
      - RO
      - 0
-     - arrival orders of the intervals involved: 4:0, 9:5, 14:10, 19:15, and 22:20 how many are given
+     - arrival orders of the intervals involved: 4:0, 9:5, 14:10, 19:15, and 22:20 how many are given. Fields past the count, and bits 31:23, read as 0
    * - 0x040 + 4k
      - ``COUNT[k]``
      - RO
@@ -456,7 +473,7 @@ value is checked, and other writes complete with no wait state.
      - ``STREAM_CFG[s]``
      - RW
      - 0x00000445
-     - stream s: bits 1:0 numerology mu (0 15 kHz, 1 30 kHz, 2 60 kHz), 10:2 PRB count (1 to 273), 19:11 PRB offset
+     - stream s: bits 1:0 numerology mu (0 15 kHz, 1 30 kHz, 2 60 kHz), 10:2 PRB count (1 to 273), 19:11 PRB offset. Bits 31:20 read as 0 and are ignored when written
 
 A write to ``STREAM_CFG`` with mu = 3, a PRB count of 0 or above 273, or an
 offset plus PRB count above 273 gets an ERROR response. The error capture
@@ -515,7 +532,7 @@ them (which four is free), and none otherwise, in any order. For
      - PRBs in more than four intervals
    * - 14
      - ``UP_MISSING``
-     - allocated PRBs not received at their symbol's close
+     - allocated PRBs not written at their symbol's close (see Close)
    * - 15
      - ``CLOSE_IGNORED``
      - closes that were repeated or older
@@ -530,7 +547,8 @@ while the value is fetched across the clock crossing, at most 12
 that moves during the read returns a whole value, never a mix. Reading
 ``ERR0`` also fetches the ``ERR1`` of the same drop, which ``ERR1`` then
 returns until the next ``ERR0`` read. While the core is in reset, such a read
-completes at once with an ERROR response.
+completes at once with an ERROR response. A read that a core reset cuts gets
+ERROR, or OKAY with a value from before the reset.
 
 Settings
 ~~~~~~~~
@@ -541,7 +559,9 @@ to the core, and after either reset ends it sends all 32 again. The core
 holds ``cp_tready`` and ``up_tready`` low from its reset until it holds all
 32, and also from the start to the end of each resend. ``STATUS`` bit 1 shows
 that the core holds them. A setting that changes while traffic runs takes
-effect between beats, at a time that is free.
+effect between beats, at a time that is free. Every PRB of a U-plane section
+is placed with the setting that its header met, and a stored C-plane section
+keeps its grid interval.
 
 Resets
 ------
@@ -559,7 +579,7 @@ alone.
      - While asserted
      - After it ends
    * - ``core_rst_n`` alone
-     - ``cp_tready`` and ``up_tready`` low from the third ``core_clk`` edge after ``core_rst_n`` falls, ``sm_init`` high from the second, and ``sm_valid`` low whenever ``sm_init`` is high. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete.
+     - ``cp_tready`` and ``up_tready`` low from the third ``core_clk`` edge after ``core_rst_n`` falls, ``sm_init`` high from the second, and ``sm_valid`` low whenever ``sm_init`` is high. Slot buffers, trees, received marks, last closes, credits, counters and the error capture are cleared. PRBs in flight are lost and not counted. Reads of core registers get ERROR. Fabric registers keep their contents and writes to them complete. An event of the core just before the reset may still set its ``IRQ_STATUS`` bit while the reset lasts.
      - The fabric resends all settings. The ports accept again once the core holds them. Counters read 0.
    * - ``fab_rst_n`` alone
      - The slave ignores transfers and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_irq`` low, from the third ``fab_clk`` edge after ``fab_rst_n`` falls until the second edge after it rises. A transfer in that time completes OKAY and changes nothing. Core traffic goes on.

@@ -71,9 +71,9 @@ Data flow
 C-plane sections arrive one per beat. Each stream has two slot buffers,
 picked by bit 0 of the slot number and tagged with the whole number. A buffer
 fills with descriptors until its cutoff, is then sorted into a tree, and the
-tree stays in use until the close of symbol 13 or until a newer cutoff needs
-the buffer. The interface specification gives every case of this state
-machine.
+tree stays in use until the close of symbol 13 or until a newer cutoff of
+the buffer is accepted. The interface specification gives every case of this
+state machine.
 
 Each U-plane section starts with a header beat. The checker writes the
 payload into the delay line and asks the walker for the nodes of the tree
@@ -193,8 +193,9 @@ The symbol memory expects a PRB at most 19 cycles after its section's first
 beat, which leaves four cycles for PRBs of the previous section still ahead
 in the delay line, and for the bubbles that keep first PRBs four cycles apart
 after a credit stall. The input takes a first beat only when its walk can start
-at once, the admit queue has room and the delay line is shallow enough for
-the bound to hold, so the bound holds by construction. The testbench asserts
+at once, the admit queue has room, the block holds a credit beyond those held
+for the PRBs between the delay line and the east port, and the delay line is
+shallow enough for the bound to hold, so the bound holds by construction. The testbench asserts
 it for every section.
 
 At the fronthaul's peak of 890 M PRB/s the C-plane limit keeps sections
