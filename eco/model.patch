@@ -1,7 +1,7 @@
 diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
 --- base/model/cuc_model.sv
 +++ edit/model/cuc_model.sv
-@@ -134,6 +134,12 @@
+@@ -136,6 +136,12 @@
      int        err1_orders [$];
      int        err1_candidates [$];
  
@@ -14,7 +14,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
      function new(int sections);
        n_sections = sections;
        reset_fabric();
-@@ -142,6 +148,62 @@
+@@ -144,6 +150,64 @@
        err1_given = 0;
        err1_orders.delete();
        err1_candidates.delete();
@@ -55,6 +55,8 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
 +      packet_start = other.packet_start;
 +      packet_count = other.packet_count;
 +      packet_beat = other.packet_beat;
++      packet_offset = other.packet_offset;
++      packet_mu = other.packet_mu;
 +      counter = other.counter;
 +      irq_status = other.irq_status;
 +      err_valid = other.err_valid;
@@ -77,7 +79,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
      endfunction
  
      function void reset_core();
-@@ -384,6 +446,31 @@
+@@ -386,6 +450,31 @@
        if (symbol == 13 && tree_valid[s][slot & 1] && tree_slot[s][slot & 1] == slot) tree_valid[s][slot & 1] = 0;
      endfunction
  
@@ -109,7 +111,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
      // U-plane, one accepted beat
      function cuc_result_t uplane_beat(logic [31:0] user, logic [255:0] data, bit last);
        cuc_result_t result;
-@@ -398,6 +485,7 @@
+@@ -400,6 +489,7 @@
        result.beam = 0;
        result.re_beam = 0;
        result.first_of_section = 0;
@@ -117,7 +119,7 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
  
        if (!in_packet) begin
          packet_stream = int'(user[4:0]);
-@@ -453,12 +541,17 @@
+@@ -458,12 +548,17 @@
          parity = packet_symbol & 1;
          if (active.size() == 0) result.kind = UP_NO_INTERVAL;
          else if (active.size() > 4) result.kind = UP_TOO_MANY;
@@ -141,10 +143,10 @@ diff -ruN base/model/cuc_model.sv edit/model/cuc_model.sv
        end
  
        if (result.kind != RESULT_WRITTEN) begin
-@@ -479,12 +572,8 @@
+@@ -484,12 +579,8 @@
  
        result.bank = 5'(packet_stream);
-       result.row = 15'((((packet_slot % (2 << mu[packet_stream])) * 14) + packet_symbol) * GRID_PRBS + prb);
+       result.row = 15'((((packet_slot % (2 << packet_mu)) * 14) + packet_symbol) * GRID_PRBS + prb);
 -      foreach (active[k]) begin
 -        result.beam[15 * k +: 15] = 15'(active[k].beam);
 -        for (int r = 0; r < 12; r++) begin

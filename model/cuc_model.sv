@@ -116,6 +116,8 @@ package cuc_model_pkg;
     int packet_start;
     int packet_count;
     int packet_beat;
+    int packet_offset;
+    int packet_mu;
 
     // counters and error capture
     bit [31:0] counter [16];
@@ -406,6 +408,9 @@ package cuc_model_pkg;
         packet_start = int'(user[21:13]);
         packet_count = int'(user[30:22]);
         packet_beat = 0;
+        // every PRB of the section is placed with the setting its header met
+        packet_offset = prb_offset[packet_stream];
+        packet_mu = mu[packet_stream];
         result.stream = packet_stream;
         result.slot = packet_slot;
         result.symbol = packet_symbol;
@@ -433,7 +438,7 @@ package cuc_model_pkg;
       end
       in_packet = !last;
 
-      prb = prb_offset[packet_stream] + packet_start + packet_beat;
+      prb = packet_offset + packet_start + packet_beat;
       result.stream = packet_stream;
       result.slot = packet_slot;
       result.symbol = packet_symbol;
@@ -478,7 +483,7 @@ package cuc_model_pkg;
       bump(PRB_WRITTEN);
 
       result.bank = 5'(packet_stream);
-      result.row = 15'((((packet_slot % (2 << mu[packet_stream])) * 14) + packet_symbol) * GRID_PRBS + prb);
+      result.row = 15'((((packet_slot % (2 << packet_mu)) * 14) + packet_symbol) * GRID_PRBS + prb);
       foreach (active[k]) begin
         result.beam[15 * k +: 15] = 15'(active[k].beam);
         for (int r = 0; r < 12; r++) begin
