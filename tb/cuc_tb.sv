@@ -178,6 +178,11 @@ package cuc_bench_pkg;
     int count;
   } up_section_t;
 
+  typedef struct {
+    longint      cycle;
+    logic [63:0] word;
+  } accept_t;
+
   function automatic logic [63:0] section_beat(int stream, int slot, int symbol_first, int symbol_count, int start,
                                                int count, int re_mask, int beam);
     return {1'b0, 1'b0, 15'(beam), 12'(re_mask), 9'(count), 9'(start), 4'(symbol_count), 4'(symbol_first),
@@ -208,6 +213,7 @@ package cuc_bench_pkg;
     // run control
     string     test_name;
     int        failures;
+    int        failure_limit;
     bit [63:0] random_state;
     real       core_period_ns;
     real       reset_min_ns;
@@ -225,6 +231,11 @@ package cuc_bench_pkg;
     longint   up_accepted;
     longint   up_pushed;
     longint   up_retired;
+
+    // acceptance cycles of C-plane beats and U-plane headers, while accept_log is set
+    bit       accept_log;
+    accept_t  cp_log [$];
+    accept_t  header_log [$];
 
     // scoreboard
     expected_t expected [$];
@@ -262,6 +273,8 @@ package cuc_bench_pkg;
       int unsigned seed = 1;
       this.vif = vif;
       failures = 0;
+      failure_limit = 20;
+      void'($value$plusargs("failure_limit=%d", failure_limit));
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       void'($value$plusargs("seed=%d", seed));
       random_state = {32'h9e37_79b9, seed} ^ 64'h0123_4567_89ab_cdef;
@@ -281,6 +294,7 @@ package cuc_bench_pkg;
       up_accepted = 0;
       up_pushed = 0;
       up_retired = 0;
+      accept_log = 0;
       model_live = 0;
       east_live = 0;
       stall_watch = 0;
@@ -306,7 +320,7 @@ package cuc_bench_pkg;
     function void fail(string message);
       failures++;
       $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
-      if (failures >= 20) begin
+      if (failures >= failure_limit) begin
         $display("BENCH FAIL: too many failures");
         $finish;
       end
@@ -476,12 +490,28 @@ package cuc_bench_pkg;
         @(negedge vif.core_clk);
         cp_fire = vif.cp_tvalid && vif.cp_tready;
         up_fire = vif.up_tvalid && vif.up_tready;
+        log_accepts();
         sample_inputs();
         sample_east();
         check_core_reset();
         drive_streams();
       end
     endtask
+
+    // a beat sampled here is taken on the next rising edge, on either port alike
+    function void log_accepts();
+      accept_t entry;
+      if (!accept_log) return;
+      entry.cycle = vif.core_cycle;
+      if (cp_fire) begin
+        entry.word = vif.cp_tdata;
+        cp_log.push_back(entry);
+      end
+      if (model_live && up_fire && !model.in_packet) begin
+        entry.word = 64'(vif.up_tuser);
+        header_log.push_back(entry);
+      end
+    endfunction
 
     function void sample_inputs();
       cuc_result_t result;
