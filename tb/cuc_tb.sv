@@ -1253,6 +1253,7 @@ package cuc_tests_pkg;
         "reset_fabric": test_reset_fabric();
         "reset_both": test_reset_both();
         "reset_sweep": test_reset_sweep();
+        "faults": test_faults();
         "random": test_random();
         "filter": test_filter();
         "ranks": test_ranks();
@@ -2378,6 +2379,222 @@ package cuc_tests_pkg;
       vif.credit_drain = random_range(4, 60);
       run_traffic(random_range(0, 15), 3, 1, 20, 10, 0);
       finish_case("random");
+    endtask
+
+    // cutoff races, slots eight apart, settings in flight
+    task test_faults();
+      accept_log = 1;
+      cutoff_race(1'b0, 1, -1, "cutoff, header next cycle");
+      cutoff_race(1'b1, 1, -1, "cutoff, close next cycle");
+      cutoff_race(1'b0, 2, -1, "cutoff, header two cycles on");
+      cutoff_race(1'b1, 2, -1, "cutoff, close two cycles on");
+      cutoff_race(1'b0, 1, CP_FORMAT, "format cutoff, header next cycle");
+      cutoff_race(1'b1, 1, CP_LATE, "late cutoff, close next cycle");
+      cutoff_behind_wait("cutoff behind a waiting section");
+      eight_apart("eight slots apart");
+      setting_change(1'b0, "setting written in traffic");
+      setting_change(1'b1, "setting resent in traffic");
+    endtask
+
+    // each case starts from empty buffers, zero counters and a clear IRQ_STATUS
+    task restart_core(string label);
+      $display("faults: %s", label);
+      pulse_resets(1'b1, 1'b0);
+      wait_settings_loaded();
+      clear_irq_status();
+      cp_log.delete();
+      header_log.delete();
+    endtask
+
+    // last acceptance of a beat, or -1
+    function longint cplane_cycle(logic [63:0] beat);
+      for (int i = cp_log.size() - 1; i >= 0; i--) if (cp_log[i].word == beat) return cp_log[i].cycle;
+      return -1;
+    endfunction
+
+    function longint header_cycle(logic [31:0] user);
+      for (int i = header_log.size() - 1; i >= 0; i--) if (header_log[i].word == 64'(user)) return header_log[i].cycle;
+      return -1;
+    endfunction
+
+    // the case only means something if the two beats were taken the intended cycles apart
+    function void expect_spacing(longint cutoff, longint beat, int cycles, string what, string label);
+      if (cutoff < 0 || beat < 0)
+        fail($sformatf("%s: the cutoff or the %s was never accepted", label, what));
+      else if (beat - cutoff != cycles)
+        fail($sformatf("%s: %s accepted %0d cycles after the cutoff, intended %0d", label, what, beat - cutoff, cycles));
+    endfunction
+
+    // beats from to to - 1 of a section, with up_tlast on the section's last beat
+    function void push_beats(int stream, int slot, int symbol, int start, int count, int from, int to);
+      up_item_t item;
+      for (int i = from; i < to; i++) begin
+        item.user = uplane_header(stream, slot, symbol, start, count, 1'b0);
+        item.data = random_payload();
+        item.last = i == count - 1;
+        item.gap = 0;
+        up_queue.push_back(item);
+        up_pushed++;
+      end
+    endfunction
+
+    // Cutoff of slot 6, then a header or close of slot 4 on stream 1 a set number of cycles later.
+    // A cutoff ignored as CP_FORMAT or CP_LATE must leave the tree of slot 4 in use.
+    task cutoff_race(bit close, int delay, int ignored_as, string label);
+      logic [63:0] cutoff = cutoff_beat(1, ignored_as == CP_LATE ? 4 : 6);
+      logic [31:0] header = uplane_header(1, 4, 2, 0, close ? 0 : 60, close);
+
+      if (ignored_as == CP_FORMAT) cutoff[9] = 1'b1;
+      restart_core(label);
+      if (close) begin
+        push_section(1, 4, 0, 14, 100, 30, 12'hfff, 41);
+      end else begin
+        push_section(1, 4, 0, 14, 0, 40, 12'hfff, 42);
+        push_section(1, 4, 0, 14, 40, 20, 12'h0ff, 43);
+        push_section(1, 4, 0, 14, 40, 20, 12'hf00, 44);
+      end
+      push_cplane(cutoff_beat(1, 4));
+      wait_build();
+      push_prbs(1, 4, 0, close ? 100 : 0, close ? 30 : 60);
+      wait_quiet();
+      take_snapshot();
+
+      // both ports idle and ready
+      push_cplane(cutoff);
+      if (close) push_close(1, 4, 2);
+      else push_prbs(1, 4, 2, 0, 60);
+      up_queue[0].gap = delay;
+      wait_quiet();
+
+      expect_spacing(cplane_cycle(cutoff), header_cycle(header), delay, close ? "close" : "header", label);
+      if (ignored_as >= 0) expect_delta(ignored_as, 1, label);
+      if (close) begin
+        expect_delta(UP_MISSING, ignored_as >= 0 ? 30 : 0, label);
+        expect_delta(CLOSE_IGNORED, 0, label);
+      end else begin
+        expect_delta(UP_SLOT, ignored_as >= 0 ? 0 : 60, label);
+        expect_delta(PRB_WRITTEN, ignored_as >= 0 ? 60 : 0, label);
+      end
+      finish_case(label);
+    endtask
+
+    // cutoff of stream 8 taken behind a section that waits for its buffer's build, then one-PRB headers of the old slot
+    task cutoff_behind_wait(string label);
+      int delays [5] = '{2, 10, 20, 40, 80};
+      logic [63:0] waiting = section_beat(0, 10, 0, 14, 0, 0, 12'hfff, 10);
+      logic [63:0] cutoff = cutoff_beat(8, 7);
+      longint cutoff_cycle;
+      longint waiting_cycle;
+      int guard = 0;
+
+      restart_core(label);
+      push_section(8, 5, 0, 14, 0, 0, 12'hfff, 85);
+      push_cplane(cutoff_beat(8, 5));
+      wait_build();
+      push_prbs(8, 5, 0, 0, 1);
+      wait_quiet();
+      take_snapshot();
+
+      // six builds of six sections ahead of stream 0's
+      for (int s = 1; s < 7; s++)
+        for (int i = 0; i < 6; i++) push_section(s, 3, 0, 14, 10 * i, 10, 12'hfff, 100 * s + i);
+      push_section(0, 8, 0, 14, 0, 0, 12'hfff, 8);
+      for (int s = 1; s < 7; s++) push_cplane(cutoff_beat(s, 3));
+      push_cplane(cutoff_beat(0, 8));
+      push_cplane(waiting);
+      push_cplane(cutoff);
+
+      // The headers are queued at the edge after the cutoff was sampled, which puts the first
+      // one two cycles behind it; each gap is one less than the spacing it makes.
+      while (cplane_cycle(cutoff) < 0 && guard < 20000) begin
+        @(posedge vif.core_clk);
+        guard++;
+      end
+      cutoff_cycle = cplane_cycle(cutoff);
+      foreach (delays[i]) begin
+        push_prbs(8, 5, 0, 10 + 10 * i, 1);
+        up_queue[up_queue.size() - 1].gap = i == 0 ? 0 : delays[i] - delays[i - 1] - 1;
+      end
+      wait_quiet();
+
+      waiting_cycle = cplane_cycle(waiting);
+      if (cutoff_cycle < 0 || waiting_cycle < 0 || cutoff_cycle - waiting_cycle < 1 || cutoff_cycle - waiting_cycle > 6)
+        fail($sformatf("%s: cutoff accepted %0d cycles after the waiting section, intended 1 to 6", label,
+                       cutoff_cycle - waiting_cycle));
+      foreach (delays[i])
+        expect_spacing(cutoff_cycle, header_cycle(uplane_header(8, 5, 0, 10 + 10 * i, 1, 1'b0)), delays[i],
+                       $sformatf("header %0d", i), label);
+      expect_delta(UP_SLOT, 5, label);
+      expect_delta(PRB_WRITTEN, 0, label);
+      expect_delta(SECTIONS, 6 * 6 + 2, label);
+      finish_case(label);
+    endtask
+
+    // close of slot 3, then PRBs and a close of slot 11 on stream 9
+    task eight_apart(string label);
+      int symbols [4] = '{0, 1, 2, 13};
+
+      restart_core(label);
+      take_snapshot();
+      push_close(9, 3, 1);
+      push_section(9, 11, 0, 14, 0, 0, 12'hfff, 91);
+      push_cplane(cutoff_beat(9, 11));
+      wait_build();
+      foreach (symbols[i]) push_prbs(9, 11, symbols[i], 20 * i, 10);
+      push_close(9, 11, 13);
+      wait_quiet();
+      expect_delta(PRB_WRITTEN, 40, label);
+      expect_delta(UP_LATE, 0, label);
+      expect_delta(CLOSE_IGNORED, 1, label);
+      expect_delta(UP_MISSING, 0, label);
+      finish_case(label);
+    endtask
+
+    // sections of ten PRBs on stream 12, slot 5, while its setting changes
+    task setting_change(bit resend, string label);
+      int guard = 0;
+
+      restart_core(label);
+      write_stream_cfg(12, resend ? stream_cfg_value(2, 200, 40) : stream_cfg_value(1, 200, 20));
+      settle_settings();
+      push_section(12, 5, 0, 14, 0, 0, 12'hfff, 120);
+      push_cplane(cutoff_beat(12, 5));
+      wait_build();
+      take_snapshot();
+
+      if (!resend) begin
+        // The write starts once the fifteenth header is in, and the next one waits until the
+        // block must have taken the setting, since the cycle in which it does is not seen.
+        for (int k = 0; k < 15; k++) push_prbs(12, 5, k / 10, 10 * (k % 10), 10);
+        while (header_log.size() < 15 && guard < 2000) begin
+          @(posedge vif.core_clk);
+          guard++;
+        end
+        if (header_log.size() < 15) fail($sformatf("%s: only %0d headers accepted", label, header_log.size()));
+        write_stream_cfg(12, stream_cfg_value(2, 200, 40));
+        core_cycles(40);
+        for (int k = 15; k < 30; k++) push_prbs(12, 5, k / 10, 10 * (k % 10), 10);
+        wait_quiet();
+        expect_delta(PRB_WRITTEN, 300, label);
+      end else begin
+        // the eleventh section stops after four beats and goes on once the resend holds the ports
+        for (int k = 0; k < 10; k++) push_prbs(12, 5, 0, 10 * k, 10);
+        push_beats(12, 5, 1, 0, 10, 0, 4);
+        wait_uplane_sent();
+        pulse_resets(1'b0, 1'b1);
+        while (vif.cp_tready && guard < 2000) begin
+          @(negedge vif.core_clk);
+          guard++;
+        end
+        if (vif.cp_tready) fail($sformatf("%s: cp_tready never fell for the resend", label));
+        push_beats(12, 5, 1, 0, 10, 4, 10);
+        for (int k = 0; k < 9; k++) push_prbs(12, 5, 2, 40 + 10 * k, 10);
+        wait_settings_loaded();
+        wait_quiet();
+        clear_irq_status();
+        expect_delta(PRB_WRITTEN, 200, label);
+      end
+      finish_case(label);
     endtask
 
   endclass
