@@ -472,10 +472,12 @@ compare_lag_fault: eco_sources
 	$(COMPARE) --work $(COMPARE_DIR)_lag_unlisted --runs test=random,seed=2 --lag-fault unlisted
 
 # Cycle comparison of the frozen RTL of commit 5e987ef, read from this clone's history, with the
-# RTL of this checkout (the frozen RTL with the memory clock gates) over every bench run. Both sides
-# use this checkout's testbench, model and cell models, and every output must match in every cycle.
-# compare_frozen_fault runs the same with one output bit of this checkout's RTL inverted once, and
-# must fail.
+# RTL of this checkout (the frozen RTL with the memory clock gates and the mends of the cutoff's
+# invalidation, the late rule at eight slots and the numerology taken at the header) over every bench
+# run. Both sides use this checkout's testbench, model and cell models, and every output must match
+# in every cycle. The directed cases of those three mends, which end the ranks run, are left out
+# (+no_faults), since they are where the two must differ. compare_frozen_fault runs the same with one
+# output bit of this checkout's RTL inverted once, and must fail.
 FROZEN_COMMIT = 5e987ef
 FROZEN_DIR = build/frozen_rtl
 .PHONY: frozen_sources compare_frozen compare_frozen_fault
@@ -487,9 +489,9 @@ frozen_sources:
 	@cp -r model tb $(FROZEN_DIR)/
 	@echo "frozen_sources: $(FROZEN_DIR), rtl/ of $(FROZEN_COMMIT)"
 compare_frozen: frozen_sources
-	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen
+	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen --plusargs +no_faults
 compare_frozen_fault: frozen_sources
-	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen_fault --fault \
+	$(COMPARE_BASE) --reference $(FROZEN_DIR) --revised . --work build/compare_frozen_fault --plusargs +no_faults --fault \
 	  && { echo "compare_frozen_fault: the inverted bit was not found"; exit 1; } \
 	  || echo "compare_frozen_fault: the inverted bit was found, as it must be"
 

@@ -1,7 +1,7 @@
 diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
 --- base/tb/cuc_tb.sv
 +++ edit/tb/cuc_tb.sv
-@@ -200,6 +200,12 @@
+@@ -205,6 +205,12 @@
      return address >= ADDR_STREAM_CFG && address < ADDR_STREAM_CFG + 12'd128;
    endfunction
  
@@ -14,7 +14,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
    class cuc_bench;
  
      virtual cuc_bench_if vif;
-@@ -258,6 +264,19 @@
+@@ -269,6 +275,19 @@
      int          traffic_symbols;
      bit [31:0]   snapshot [16];
  
@@ -34,7 +34,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      function new(virtual cuc_bench_if vif);
        int unsigned seed = 1;
        this.vif = vif;
-@@ -301,6 +320,17 @@
+@@ -315,6 +334,17 @@
        traffic_stop = 0;
        traffic_running = 0;
        traffic_symbols = 14;
@@ -52,7 +52,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endfunction
  
      function void fail(string message);
-@@ -489,10 +519,16 @@
+@@ -519,10 +549,16 @@
  
        if (model_live && cp_fire) begin
          model.cplane_beat(vif.cp_tdata);
@@ -69,7 +69,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
          result = model.uplane_beat(vif.up_tuser, vif.up_tdata, vif.up_tlast);
          up_accepted++;
          if (measure_armed) begin
-@@ -514,11 +550,61 @@
+@@ -544,11 +580,61 @@
            entry.clear_cycle = section_clear_cycle;
            expected.push_back(entry);
          end
@@ -131,7 +131,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      function void sample_east();
        expected_t entry;
        int latency;
-@@ -530,6 +616,9 @@
+@@ -560,6 +646,9 @@
  
        east_written++;
        last_east_cycle = vif.core_cycle;
@@ -141,7 +141,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (expected.size() == 0) begin
          fail($sformatf("unexpected east write: bank %0d row %0d", vif.sm_bank, vif.sm_row));
          return;
-@@ -658,6 +747,11 @@
+@@ -688,6 +777,11 @@
        bit aborted;
        int waits;
        int expected_waits = is_stream_cfg(address) ? 1 : 0;
@@ -153,7 +153,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        ahb_transfer(1'b1, address, data, 3'd2, unused, error, waits, aborted);
        if (error || aborted) fail($sformatf("write of %h: %s", address, error ? "ERROR response" : "aborted"));
        if (waits != expected_waits) fail($sformatf("write of %h took %0d wait states, expected %0d", address, waits,
-@@ -676,6 +770,7 @@
+@@ -706,6 +800,7 @@
  
      task expect_register(input logic [11:0] address, input logic [31:0] value, input string label);
        logic [31:0] data;
@@ -161,7 +161,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        ahb_read(address, data);
        if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, value));
      endtask
-@@ -686,11 +781,24 @@
+@@ -716,11 +811,24 @@
      endtask
  
      task check_counters(string label);
@@ -190,7 +190,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        end
      endtask
  
-@@ -703,6 +811,11 @@
+@@ -733,6 +841,11 @@
  
        ahb_read(ADDR_ERR0, err0);
        model.latch_err1();
@@ -202,7 +202,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (err0 !== model.err0_word()) fail($sformatf("%s: ERR0 %h, model %h", label, err0, model.err0_word()));
        ahb_read(ADDR_ERR1, err1);
        given = int'(err1[22:20]);
-@@ -729,6 +842,11 @@
+@@ -759,6 +872,11 @@
      task check_irq_status(string label);
        logic [31:0] value;
        ahb_read(ADDR_IRQ_STATUS, value);
@@ -214,7 +214,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        if (value[15:2] !== model.irq_status[15:2] || value[31:16] !== 16'd0)
          fail($sformatf("%s: IRQ_STATUS %h, model %h", label, value, model.irq_status));
      endtask
-@@ -736,6 +854,7 @@
+@@ -766,6 +884,7 @@
      task clear_irq_status();
        ahb_write(ADDR_IRQ_STATUS, 32'h0000_fffc);
        model.clear_irq(16'hfffc);
@@ -222,7 +222,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      // Resets
-@@ -747,6 +866,10 @@
+@@ -777,6 +896,10 @@
        stall_watch = 0;
        model.reset_core();
        expected.delete();
@@ -233,7 +233,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        flush_request = 1;
      endfunction
  
-@@ -761,12 +884,62 @@
+@@ -791,12 +914,62 @@
        vif.ahb_hsel_drive = 1'b0;
        vif.ahb_htrans_drive = 2'b00;
        model.reset_fabric();
@@ -296,7 +296,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      task pulse_resets(bit core, bit fabric);
        if (core) enter_core_reset();
        if (fabric) enter_fabric_reset();
-@@ -814,6 +987,12 @@
+@@ -844,6 +1017,12 @@
        expect_register(ADDR_ID, BLOCK_ID, "ID");
        expect_register(ADDR_STATUS, {18'd0, 6'(n_sections), 8'h02}, "STATUS");
        $display("N_SECTIONS %0d", n_sections);
@@ -309,7 +309,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      // Waiting
-@@ -850,14 +1029,25 @@
+@@ -880,14 +1059,25 @@
        int guard = 0;
        wait_cplane_sent();
        wait_uplane_sent();
@@ -336,7 +336,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      task settle_settings();
        fab_cycles(120);
      endtask
-@@ -961,6 +1151,13 @@
+@@ -991,6 +1181,13 @@
                                                random_range(0, 32767)));
          end
        end
@@ -350,7 +350,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        shuffle_plan(first);
      endfunction
  
-@@ -1182,6 +1379,7 @@
+@@ -1212,6 +1409,7 @@
        check_counters(label);
        check_error_capture(label);
        check_irq_status(label);
@@ -358,17 +358,17 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
      endtask
  
      function void report();
-@@ -1226,6 +1424,9 @@
-         "random": test_random();
-         "filter": test_filter();
-         "ranks": test_ranks();
+@@ -1261,6 +1459,9 @@
+           test_ranks();
+           if (!$test$plusargs("no_faults")) test_faults();
+         end
 +        "override": test_override();
 +        "override_write": test_override_write();
 +        "override_switch": test_override_switch();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        wait_quiet();
-@@ -1687,7 +1888,8 @@
+@@ -1722,7 +1923,8 @@
        finish_case("uncovered");
        push_prbs(20, 0, 0, 25, 2);
        wait_quiet();
@@ -378,7 +378,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        finish_case("overlap");
        push_prbs(20, 0, 0, 31, 1);
        wait_quiet();
-@@ -1809,7 +2011,7 @@
+@@ -1844,7 +2046,7 @@
        push_close(24, 0, 0);
        push_prbs(24, 0, 0, 5, 1);
        wait_quiet();
@@ -387,7 +387,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
          fail($sformatf("second events: model IRQ_STATUS %h lacks an event", model.irq_status));
        finish_case("second events");
        clear_irq_status();
-@@ -2011,6 +2213,7 @@
+@@ -2046,6 +2248,7 @@
        ahb_write(ADDR_IRQ_ENABLE, 32'h0000_fffc);
        start_background(index * 2, 5);
        core_cycles(random_range(2000, 9000));
@@ -395,7 +395,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        random_phase();
        enter_fabric_reset();
        start_ns = $realtime;
-@@ -2028,6 +2231,7 @@
+@@ -2063,6 +2266,7 @@
        ahb_write(ADDR_IRQ_ENABLE, 32'd0);
        expect_register(ADDR_STREAM_CFG, 32'h0000_0445, "STREAM_CFG after fabric reset");
        expect_register(ADDR_ERR1, 32'd0, "ERR1 after fabric reset");
@@ -403,7 +403,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
        wait_settings_loaded();
        while (traffic_running) @(posedge vif.core_clk);
        wait_quiet();
-@@ -2070,6 +2274,7 @@
+@@ -2105,6 +2309,7 @@
          ahb_transfer(1'b0, ADDR_ID, '0, 3'd2, read_data, error, waits, aborted, 1'b1);
          if (error) fail("ERROR response to a read just after both resets");
          wait_settings_loaded();
@@ -411,7 +411,7 @@ diff -ruN base/tb/cuc_tb.sv edit/tb/cuc_tb.sv
          wait_quiet();
          check_counters("after both resets");
          check_error_capture("after both resets");
-@@ -2330,12 +2535,308 @@
+@@ -2365,12 +2570,308 @@
        push_prbs(2, 0, 0, 0, 100);
        wait_quiet();
        expect_delta(UP_TOO_MANY, 10, "last row");

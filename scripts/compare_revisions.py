@@ -907,6 +907,7 @@ def main():
     parser.add_argument("--fault", action="store_true", help="revised with one output bit inverted once")
     parser.add_argument("--override", action="store_true", help="also compare with the beam override bit set")
     parser.add_argument("--runs", nargs="*", help="run names to compare, default all")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs added to every run")
     parser.add_argument("--show", type=int, default=5, help="differences printed for each run")
     parser.add_argument("--lag-fault", choices=["drop", "alter", "idle", "unlisted"],
                         help="bad input for the lag check: in each run compared by transactions, drop one east write "
@@ -949,7 +950,7 @@ def main():
     clear_jobs = []
     set_jobs = []
     for plusargs in runs:
-        words = plusargs.split() + ["+trace"]
+        words = plusargs.split() + arguments.plusargs + ["+trace"]
         name = file_name(run_name(plusargs))
         for revision in (reference, revised):
             clear_jobs.append(Job(revision, top, bench_sources(revision, design["bench"]["files"]),

@@ -1256,7 +1256,11 @@ package cuc_tests_pkg;
         "faults": test_faults();
         "random": test_random();
         "filter": test_filter();
-        "ranks": test_ranks();
+        // The sign-off's bench takes twelve runs, so the directed fault cases end this one.
+        "ranks": begin
+          test_ranks();
+          if (!$test$plusargs("no_faults")) test_faults();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
