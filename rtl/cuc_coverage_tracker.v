@@ -184,6 +184,7 @@ module cuc_coverage_tracker (
     wire [7:0] w_rows = {3'd0, held_rows[w_index]};
 
     reg        early_later;
+    reg        early_apart;
     reg        early_tag;
     reg        early_marked;
     reg  [8:0] early_count;
@@ -193,6 +194,7 @@ module cuc_coverage_tracker (
         early_later <= !closed_valid[w_stream] ||
                        (w_slot_distance != 4'd0 && !w_slot_distance[3]) ||
                        (w_slot_distance == 4'd0 && w_symbol > closed_symbol[w_stream]);
+        early_apart <= w_slot_distance == 4'd8;
         early_tag <= held_valid[w_index] &&
                      held_slot[w_index] == w_slot &&
                      held_symbol[w_index] == w_symbol;
@@ -259,6 +261,9 @@ module cuc_coverage_tracker (
                                      (slot_distance == 4'd0 && stage_symbol > up_event_symbol);
     wire       later_than_closed = (same_stream && close_miss_valid) ? later_than_previous : early_later;
 
+    // Slots eight apart are neither earlier nor later: such a close is ignored, and such a PRB is not late.
+    wire       apart_from_closed = (same_stream && close_miss_valid) ? slot_distance == 4'd8 : early_apart;
+
     reg        tag_match;
     reg        row_marked;
     reg  [8:0] stage_count;
@@ -314,7 +319,7 @@ module cuc_coverage_tracker (
     always @* begin
         if (stage_reason == REASON_FORMAT) begin
             outcome = REASON_FORMAT;
-        end else if (!later_than_closed) begin
+        end else if (!later_than_closed && !apart_from_closed) begin
             outcome = REASON_LATE;
         end else if (stage_reason != 4'd0) begin
             outcome = stage_reason;
