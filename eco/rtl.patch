@@ -20,7 +20,7 @@ diff -ruN base/rtl/cuc_active_window.v edit/rtl/cuc_active_window.v
  
      input  wire             in_valid,
      input  wire             in_advance,
-@@ -678,6 +681,10 @@
+@@ -682,6 +685,10 @@
      reg [11:0] mask [0:3];
      reg [11:0] covered;
      reg        overlap;
@@ -31,7 +31,7 @@ diff -ruN base/rtl/cuc_active_window.v edit/rtl/cuc_active_window.v
      reg [1:0]  number [0:3];
      reg        numbered;
      reg [3:0]  reason;
-@@ -708,6 +715,22 @@
+@@ -712,6 +719,22 @@
                  end
              end
          end
@@ -54,7 +54,7 @@ diff -ruN base/rtl/cuc_active_window.v edit/rtl/cuc_active_window.v
          beams = 60'd0;
          orders = 20'd0;
          re_beam = 24'd0;
-@@ -720,7 +743,7 @@
+@@ -724,7 +747,7 @@
          end
          for (i = 0; i < 12; i = i + 1) begin
              for (k = 0; k < 4; k = k + 1) begin
@@ -63,7 +63,7 @@ diff -ruN base/rtl/cuc_active_window.v edit/rtl/cuc_active_window.v
                      re_beam[2*i +: 2] = re_beam[2*i +: 2] | number[k];
                  end
              end
-@@ -731,7 +754,7 @@
+@@ -735,7 +758,7 @@
              reason = REASON_TOO_MANY;
          end else if (slot_count == 3'd0) begin
              reason = REASON_NO_INTERVAL;
@@ -72,7 +72,7 @@ diff -ruN base/rtl/cuc_active_window.v edit/rtl/cuc_active_window.v
              reason = REASON_OVERLAP;
          end else if (covered != 12'hfff) begin
              reason = REASON_UNCOVERED;
-@@ -739,7 +762,7 @@
+@@ -743,7 +766,7 @@
              reason = 4'd0;
          end
          written = !cover_close && (reason == 4'd0);
@@ -125,7 +125,7 @@ diff -ruN base/rtl/cuc_regs.v edit/rtl/cuc_regs.v
 diff -ruN base/rtl/cuc_top.v edit/rtl/cuc_top.v
 --- base/rtl/cuc_top.v
 +++ edit/rtl/cuc_top.v
-@@ -169,6 +169,8 @@
+@@ -173,6 +173,8 @@
      wire [22:0]  read_detail;
      wire [15:2]  event_request;
      wire [15:2]  event_acknowledge;
@@ -134,7 +134,7 @@ diff -ruN base/rtl/cuc_top.v edit/rtl/cuc_top.v
  
      // C-plane
      cuc_cplane_ingest #(
-@@ -259,6 +261,7 @@
+@@ -270,6 +272,7 @@
          .tree_wr_row   (tree_wr_row),
          .tree_wr_data  (tree_wr_data),
          .tree_wr_grant (tree_wr_grant),
@@ -142,7 +142,7 @@ diff -ruN base/rtl/cuc_top.v edit/rtl/cuc_top.v
          .credit_ok     (credit_ok),
          .credit_take   (credit_take),
          .hdr_valid     (hdr_valid),
-@@ -419,7 +422,16 @@
+@@ -431,7 +434,16 @@
          .read_value          (read_value),
          .read_detail         (read_detail),
          .event_request       (event_request),
@@ -163,7 +163,7 @@ diff -ruN base/rtl/cuc_top.v edit/rtl/cuc_top.v
 diff -ruN base/rtl/cuc_uplane_checker.v edit/rtl/cuc_uplane_checker.v
 --- base/rtl/cuc_uplane_checker.v
 +++ edit/rtl/cuc_uplane_checker.v
-@@ -30,6 +30,8 @@
+@@ -34,6 +34,8 @@
      input  wire [511:0]   tree_wr_data,
      output wire           tree_wr_grant,
  
@@ -172,7 +172,7 @@ diff -ruN base/rtl/cuc_uplane_checker.v edit/rtl/cuc_uplane_checker.v
      input  wire           credit_ok,
      output wire           credit_take,
  
-@@ -484,6 +486,7 @@
+@@ -505,6 +507,7 @@
          .section_ready (section_ready),
          .section_start (read_enable & read_section),
          .section_prb   (packet_first_prb),

@@ -34,6 +34,7 @@ module cuc_active_window #(
     input  wire [3:0]       in_reason,
     input  wire [4:0]       in_stream,
     input  wire [3:0]       in_slot,
+    input  wire [1:0]       in_mu,
     input  wire [3:0]       in_symbol,
     input  wire [8:0]       in_prb,
     input  wire [8:0]       in_allocated,
@@ -44,6 +45,7 @@ module cuc_active_window #(
     output reg              w_first,
     output reg  [4:0]       w_stream,
     output reg  [3:0]       w_slot,
+    output reg  [1:0]       w_mu,
     output reg  [3:0]       w_symbol,
     output reg  [8:0]       w_prb,
     output reg  [3:0]       w_reason,
@@ -640,6 +642,7 @@ module cuc_active_window #(
     reg [3:0] cover_reason;
     reg [4:0] cover_stream;
     reg [3:0] cover_slot;
+    reg [1:0] cover_mu;
     reg [3:0] cover_symbol;
     reg [8:0] cover_prb;
     reg [8:0] cover_allocated;
@@ -669,6 +672,7 @@ module cuc_active_window #(
         cover_reason <= in_reason;
         cover_stream <= in_stream;
         cover_slot <= in_slot;
+        cover_mu <= in_mu;
         cover_symbol <= in_symbol;
         cover_prb <= in_prb;
         cover_allocated <= in_allocated;
@@ -766,6 +770,7 @@ module cuc_active_window #(
         w_first <= cover_first;
         w_stream <= cover_stream;
         w_slot <= cover_slot;
+        w_mu <= cover_mu;
         w_symbol <= cover_symbol;
         w_prb <= cover_prb;
         w_reason <= cover_close ? 4'd0 : reason;

@@ -4,7 +4,9 @@
 // the next descriptor of the fill, a cutoff hands the buffer to the tree
 // builder through a queue kept in cutoff order. cp_tready comes from registers,
 // so beats pass a two-entry input queue first, and a beat whose buffer is still
-// being built for another slot waits in the decode register.
+// being built for another slot waits in the decode register. Cutoffs on their
+// way through the queue and the decode register are shown to the U-plane, which
+// treats their buffers' trees as gone from the cycle after acceptance on.
 module cuc_cplane_ingest #(
     parameter N_SECTIONS = 32
 ) (
@@ -33,6 +35,10 @@ module cuc_cplane_ingest #(
 
     output wire         cutoff_valid,
     output wire [5:0]   cutoff_index,
+
+    output wire [2:0]   pending_valid,
+    output wire [17:0]  pending_index,
+    output wire [11:0]  pending_slot,
 
     output wire         build_valid,
     output wire [5:0]   build_index,
@@ -103,6 +109,29 @@ module cuc_cplane_ingest #(
             end
         end
     end
+
+    // Cutoffs waiting in the queue. A beat taken in the last cycle is left out, so
+    // that a header taken in the same cycle as a cutoff still sees the old tree.
+    reg [1:0] input_fresh;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            input_fresh <= 2'b00;
+        end else begin
+            input_fresh <= {input_push & input_write_pointer, input_push & ~input_write_pointer};
+        end
+    end
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_pending
+            wire [63:0] entry = input_entries[64*i +: 64];
+            wire        held = input_count[1] | (input_count[0] & (input_read_pointer == i));
+
+            assign pending_valid[i] = held & ~input_fresh[i] & entry[63] & ~|entry[62:9];
+            assign pending_index[6*i +: 6] = {entry[4:0], entry[5]};
+            assign pending_slot[4*i +: 4] = entry[8:5];
+        end
+    endgenerate
 
     // head fields
     wire [63:0] head = input_read_pointer ? input_entries[127:64] : input_entries[63:0];
@@ -277,6 +306,10 @@ module cuc_cplane_ingest #(
 
     assign cutoff_valid = cut;
     assign cutoff_index = index;
+
+    assign pending_valid[2] = beat_valid & beat_cutoff & ~beat_error;
+    assign pending_index[17:12] = index;
+    assign pending_slot[11:8] = beat_slot;
 
     // descriptor write queue
     wire [68:0] desc_new = {arrival[4:0], beat_node, beat_slot[0], beat_stream, arrival[4:3], arrival[2:0]};

@@ -8,12 +8,11 @@ module cuc_grid_mapper (
     input  wire         rst_n,
     input  wire         scan_en,
 
-    input  wire [63:0]  cfg_mu,
-
     input  wire         w_valid,
     input  wire         w_close,
     input  wire [4:0]   w_stream,
     input  wire [3:0]   w_slot,
+    input  wire [1:0]   w_mu,
     input  wire [3:0]   w_symbol,
     input  wire [8:0]   w_prb,
     input  wire [255:0] w_data,
@@ -36,10 +35,9 @@ module cuc_grid_mapper (
 );
 
     // Stage
-    wire [1:0] mu = cfg_mu[2*w_stream +: 2];
-    wire [3:0] slot_mask = (mu == 2'd0) ? 4'b0001 :
-                           (mu == 2'd1) ? 4'b0011 :
-                           (mu == 2'd2) ? 4'b0111 : 4'b1111;
+    wire [3:0] slot_mask = (w_mu == 2'd0) ? 4'b0001 :
+                           (w_mu == 2'd1) ? 4'b0011 :
+                           (w_mu == 2'd2) ? 4'b0111 : 4'b1111;
 
     reg [255:0] stage_data;
     reg  [59:0] stage_beam;

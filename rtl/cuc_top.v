@@ -96,6 +96,9 @@ module cuc_top #(
     wire         desc_wr_ready;
     wire         cutoff_valid;
     wire [5:0]   cutoff_index;
+    wire [2:0]   pending_valid;
+    wire [17:0]  pending_index;
+    wire [11:0]  pending_slot;
     wire         build_valid;
     wire [5:0]   build_index;
     wire [3:0]   build_slot;
@@ -131,6 +134,7 @@ module cuc_top #(
     wire         w_first;
     wire [4:0]   w_stream;
     wire [3:0]   w_slot;
+    wire [1:0]   w_mu;
     wire [3:0]   w_symbol;
     wire [8:0]   w_prb;
     wire [3:0]   w_reason;
@@ -194,6 +198,9 @@ module cuc_top #(
         .desc_wr_ready    (desc_wr_ready),
         .cutoff_valid     (cutoff_valid),
         .cutoff_index     (cutoff_index),
+        .pending_valid    (pending_valid),
+        .pending_index    (pending_index),
+        .pending_slot     (pending_slot),
         .build_valid      (build_valid),
         .build_index      (build_index),
         .build_slot       (build_slot),
@@ -252,9 +259,13 @@ module cuc_top #(
         .cfg_loaded    (cfg_loaded),
         .cfg_prb_count (cfg_prb_count),
         .cfg_offset    (cfg_offset),
+        .cfg_mu        (cfg_mu),
         .tree_ready    (tree_ready),
         .tree_tag      (tree_tag),
         .tree_count    (tree_count),
+        .pending_valid (pending_valid),
+        .pending_index (pending_index),
+        .pending_slot  (pending_slot),
         .tree_wr_req   (tree_wr_req),
         .tree_wr_row   (tree_wr_row),
         .tree_wr_data  (tree_wr_data),
@@ -273,6 +284,7 @@ module cuc_top #(
         .w_first       (w_first),
         .w_stream      (w_stream),
         .w_slot        (w_slot),
+        .w_mu          (w_mu),
         .w_symbol      (w_symbol),
         .w_prb         (w_prb),
         .w_reason      (w_reason),
@@ -328,11 +340,11 @@ module cuc_top #(
         .clk         (core_clk),
         .rst_n       (core_reset_n),
         .scan_en     (scan_en),
-        .cfg_mu      (cfg_mu),
         .w_valid     (w_valid),
         .w_close     (w_close),
         .w_stream    (w_stream),
         .w_slot      (w_slot),
+        .w_mu        (w_mu),
         .w_symbol    (w_symbol),
         .w_prb       (w_prb),
         .w_data      (w_data),

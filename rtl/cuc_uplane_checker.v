@@ -20,10 +20,14 @@ module cuc_uplane_checker #(
     input  wire           cfg_loaded,
     input  wire [287:0]   cfg_prb_count,
     input  wire [287:0]   cfg_offset,
+    input  wire [63:0]    cfg_mu,
 
     input  wire [63:0]    tree_ready,
     input  wire [255:0]   tree_tag,
     input  wire [383:0]   tree_count,
+    input  wire [2:0]     pending_valid,
+    input  wire [17:0]    pending_index,
+    input  wire [11:0]    pending_slot,
 
     input  wire           tree_wr_req,
     input  wire [7:0]     tree_wr_row,
@@ -46,6 +50,7 @@ module cuc_uplane_checker #(
     output wire           w_first,
     output wire [4:0]     w_stream,
     output wire [3:0]     w_slot,
+    output wire [1:0]     w_mu,
     output wire [3:0]     w_symbol,
     output wire [8:0]     w_prb,
     output wire [3:0]     w_reason,
@@ -187,11 +192,24 @@ module cuc_uplane_checker #(
 
     wire [8:0] stream_prb_count = cfg_prb_count[9*stream +: 9];
     wire [8:0] stream_offset = cfg_offset[9*stream +: 9];
+    wire [1:0] stream_mu = cfg_mu[2*stream +: 2];
     wire [9:0] stream_end = {1'b0, start_prb} + {1'b0, count};
     wire       format_bad = (symbol > 4'd13) || (count == 9'd0) || (stream_end > {1'b0, stream_prb_count});
     wire [8:0] first_prb = stream_offset + start_prb;
     wire [8:0] last_prb = first_prb + count - 9'd1;
-    wire       tree_ok = tree_ready[buffer] && (tree_tag[4*buffer +: 4] == slot);
+
+    // A newer cutoff of this buffer still inside the C-plane ingest ends the tree now.
+    reg        superseded;
+    integer    p;
+
+    always @* begin
+        superseded = 1'b0;
+        for (p = 0; p < 3; p = p + 1) begin
+            superseded = superseded | (pending_valid[p] && pending_index[6*p +: 6] == buffer && pending_slot[4*p +: 4] != slot);
+        end
+    end
+
+    wire       tree_ok = tree_ready[buffer] && (tree_tag[4*buffer +: 4] == slot) && !superseded;
     wire       walked = !close && !format_bad && tree_ok;
 
     assign hdr_valid = beat_first_q;
@@ -262,7 +280,7 @@ module cuc_uplane_checker #(
     end
 
     // packets waiting in the delay line
-    localparam PACKET_W = 37;
+    localparam PACKET_W = 39;
 
     wire [PACKET_W-1:0] packet [0:7];
     reg  [2:0]          packet_read;
@@ -292,7 +310,7 @@ module cuc_uplane_checker #(
 
             always @(posedge clk) begin
                 if (packet_push && packet_write == g) begin
-                    fields <= {bubbles_q, close, walked, format_bad, ~tree_ok, stream, slot, symbol, first_prb, count};
+                    fields <= {stream_mu, bubbles_q, close, walked, format_bad, ~tree_ok, stream, slot, symbol, first_prb, count};
                 end
             end
 
@@ -301,6 +319,7 @@ module cuc_uplane_checker #(
     endgenerate
 
     wire [PACKET_W-1:0] head_packet = packet[packet_read];
+    wire [1:0] packet_mu = head_packet[38:37];
     wire [1:0] packet_bubbles = head_packet[36:35];
     wire       packet_close = head_packet[34];
     wire       packet_walked = head_packet[33];
@@ -404,6 +423,7 @@ module cuc_uplane_checker #(
     reg [3:0] stage_reason;
     reg [4:0] stage_stream;
     reg [3:0] stage_slot;
+    reg [1:0] stage_mu;
     reg [3:0] stage_symbol;
     reg [8:0] stage_prb;
     reg [8:0] stage_allocated;
@@ -434,6 +454,7 @@ module cuc_uplane_checker #(
         end
         stage_stream <= packet_stream;
         stage_slot <= packet_slot;
+        stage_mu <= packet_mu;
         stage_symbol <= packet_symbol;
         stage_prb <= packet_first_prb + read_index[8:0] - (packet_close ? 9'd1 : 9'd0);
         stage_allocated <= close_result[close_read];
@@ -493,6 +514,7 @@ module cuc_uplane_checker #(
         .in_reason     (stage_reason),
         .in_stream     (stage_stream),
         .in_slot       (stage_slot),
+        .in_mu         (stage_mu),
         .in_symbol     (stage_symbol),
         .in_prb        (stage_prb),
         .in_allocated  (stage_allocated),
@@ -502,6 +524,7 @@ module cuc_uplane_checker #(
         .w_first       (w_first),
         .w_stream      (w_stream),
         .w_slot        (w_slot),
+        .w_mu          (w_mu),
         .w_symbol      (w_symbol),
         .w_prb         (w_prb),
         .w_reason      (w_reason),
