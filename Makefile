@@ -186,7 +186,7 @@ signoff_scan:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/final.v SCAN_CHAINS=$(REPORT_DIR)/scan_chains_ordered.txt
 signoff_reset: reset-xcheck
 signoff_floorplan:
-	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) --no-print-directory check CHECK_DEF=$(BUILD_DIR)/final.def ABSTRACT_LEF=$(VIEW_DIR)/$(DESIGN).lef
 signoff_clocks: clock_check
 
 .PHONY: place route checks equiv equiv_netlist check image image_routed layout_picture ci versions clean gds views clock_check signoff signoff_revision release signoff_timing
@@ -244,8 +244,10 @@ macro_paths:
 
 # floorplan and scan targets on the placed layout
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
+# the abstract's keep-out is checked too where one is named
+ABSTRACT_LEF ?=
 check: $(if $(filter $(CHECK_DEF),$(BUILD_DIR)/detail_place.def),$(detail_place_STAMP))
-	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) ABSTRACT_LEF=$(ABSTRACT_LEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 IMAGE ?= doc/$(DESIGN)_placed.png
 image: $(detail_place_STAMP)

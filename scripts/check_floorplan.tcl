@@ -58,6 +58,7 @@ proc matches_any {name patterns} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 
 # keep-out
 set keepout ""
@@ -73,14 +74,14 @@ if {$keepout eq ""} {
     set side_x [microns [$keepout getDX]]
     set side_y [microns [$keepout getDY]]
     set keepout_area [expr {$side_x * $side_y}]
-    set share [expr {$keepout_area / $core_area}]
+    set share [expr {$keepout_area / $die_area}]
     lassign $::env(KEEPOUT_CENTER) want_x want_y
-    set centre_x [expr {[microns [expr {[$keepout xMin] + [$keepout xMax] - 2 * [$core xMin]}]] / 2 / [microns [$core dx]]}]
-    set centre_y [expr {[microns [expr {[$keepout yMin] + [$keepout yMax] - 2 * [$core yMin]}]] / 2 / [microns [$core dy]]}]
+    set centre_x [expr {[microns [expr {[$keepout xMin] + [$keepout xMax] - 2 * [$die xMin]}]] / 2 / [microns [$die dx]]}]
+    set centre_y [expr {[microns [expr {[$keepout yMin] + [$keepout yMax] - 2 * [$die yMin]}]] / 2 / [microns [$die dy]]}]
     result [expr {abs($side_x - $side_y) < 0.5}] keepout_square [format "%.2f x %.2f um" $side_x $side_y]
-    result [expr {abs($share - $::env(KEEPOUT_SHARE)) < 0.002}] keepout_size [format "%.2f%% of the core" [expr {100 * $share}]]
+    result [expr {abs($share - $::env(KEEPOUT_SHARE)) < 0.002}] keepout_size [format "%.2f%% of the outline" [expr {100 * $share}]]
     result [expr {abs($centre_x - $want_x) < 0.005 && abs($centre_y - $want_y) < 0.005}] keepout_position \
-        [format "centre at %.3f, %.3f of the core" $centre_x $centre_y]
+        [format "centre at %.3f, %.3f of the outline" $centre_x $centre_y]
 
     set covered {}
     foreach obstruction [$block getObstructions] {
@@ -91,12 +92,21 @@ if {$keepout eq ""} {
         }
     }
     set missing {}
+    set above {}
+    set top_level [[[$block getTech] findLayer $::env(KEEPOUT_TOP_LAYER)] getRoutingLevel]
     foreach layer [[$block getTech] getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        if {[$layer getRoutingLevel] <= $top_level && [$layer getName] ni $covered} {
             lappend missing [$layer getName]
         }
+        if {[$layer getRoutingLevel] > $top_level && [$layer getName] in $covered} {
+            lappend above [$layer getName]
+        }
     }
-    result [expr {![llength $missing]}] keepout_routing "layers without a blockage: [expr {[llength $missing] ? $missing : {none}}]"
+    result [expr {![llength $missing]}] keepout_routing "block layers without a blockage: [expr {[llength $missing] ? $missing : {none}}]"
+    result [expr {![llength $above]}] keepout_open_above "blocked layers above $::env(KEEPOUT_TOP_LAYER): [expr {[llength $above] ? $above : {none}}]"
 
     set inside {}
     foreach inst [$block getInsts] {
@@ -122,6 +132,37 @@ if {$keepout eq ""} {
         }
     }
     result [expr {$grid_inside == 0}] keepout_grid "$grid_inside power grid shapes inside"
+
+    # The abstract, where one is given: no obstruction over the keep-out or above the block's layers
+    if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+        set over {}
+        set layers 0
+        set layer ""
+        set in_obs 0
+        set lef [open $::env(ABSTRACT_LEF)]
+        while {[gets $lef line] >= 0} {
+            if {[regexp {^\s*OBS\s*$} $line]} {
+                set in_obs 1
+            } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+                set in_obs 0
+            } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+                incr layers
+                set tech_layer [[$block getTech] findLayer $layer]
+                if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top_level} {
+                    lappend over "$layer (above $::env(KEEPOUT_TOP_LAYER))"
+                }
+            } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+                if {$x2 > [microns [$keepout xMin]] && $x1 < [microns [$keepout xMax]]
+                    && $y2 > [microns [$keepout yMin]] && $y1 < [microns [$keepout yMax]]} {
+                    lappend over "$layer over the keep-out"
+                }
+            }
+        }
+        close $lef
+        set over [lsort -unique $over]
+        result [expr {$layers > 0 && ![llength $over]}] keepout_abstract \
+            "[file tail $::env(ABSTRACT_LEF)]: $layers obstructed layers, blocked: [expr {[llength $over] ? $over : {none}}]"
+    }
 }
 
 # utilization at start: synthesized cells and macros over the core less the keep-out

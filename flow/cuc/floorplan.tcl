@@ -10,6 +10,8 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 
 # Instance names in the database may carry escapes from the netlist.
 proc macros_named {pattern} {
@@ -62,19 +64,23 @@ proc keep_channel_open {box} {
     $blockage setSoft
 }
 
-# keep-out
-set core_width [expr {$core_right - $core_left}]
-set core_height [expr {$core_top - $core_bottom}]
-set keepout_side [expr {sqrt($::env(KEEPOUT_SHARE) * $core_width * $core_height)}]
+# keep-out: a share of the outline, centred at a fraction of it, on the block's own layers
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set keepout_side [expr {sqrt($::env(KEEPOUT_SHARE) * $die_width * $die_height)}]
 lassign $::env(KEEPOUT_CENTER) center_x center_y
-set keepout_left [on_grid [expr {$core_left + $center_x * $core_width - $keepout_side / 2}] $core_left $site_width]
-set keepout_bottom [on_grid [expr {$core_bottom + $center_y * $core_height - $keepout_side / 2}] $core_bottom $row_height]
+set keepout_left [on_grid [expr {$die_left + $center_x * $die_width - $keepout_side / 2}] $core_left $site_width]
+set keepout_bottom [on_grid [expr {$die_bottom + $center_y * $die_height - $keepout_side / 2}] $core_bottom $row_height]
 set keepout_right [on_grid [expr {$keepout_left + $keepout_side}] $core_left $site_width]
 set keepout_top [on_grid [expr {$keepout_bottom + $keepout_side}] $core_bottom $row_height]
 set keepout [lmap value [list $keepout_left $keepout_bottom $keepout_right $keepout_top] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keepout
+set top_level [[[$block getTech] findLayer $::env(KEEPOUT_TOP_LAYER)] getRoutingLevel]
 foreach layer [[$block getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
         odb::dbObstruction_create $block $layer {*}$keepout
     }
 }
