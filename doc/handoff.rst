@@ -215,16 +215,21 @@ comes on top of that.
 Monitor keep-out
 ----------------
 
-The square for the chip's process and temperature monitor is x = 164.700 to
-220.482 um and y = 100.440 to 156.330 um (55.78 x 55.89 um), as the
-floorplan stage reports it and the final DEF's blockages give it. The block
-places no cell and draws no wire or grid shape in it. It has a hard
-placement blockage and a routing blockage on every routing layer of the kit,
-M1 to M9 and Pad, and the abstract obstructs the square on all of them, M9
-included, although the block itself uses nothing above M8. The abstract is
-one rectangle of the whole outline, and the level above sees the square as
-part of the block, not as free area. The flow sets no halo around the
-outline.
+The square for the chip's process and temperature monitor is x = 164.916 to
+221.778 um and y = 100.710 to 157.680 um (56.86 x 56.97 um, 3 239 um2), 6.01%
+of the outline, with its centre at 68.0% of the outline's width and 68.2% of
+its height. The floorplan stage reports it so, and the final DEF's blockages
+give it. The block places no cell and draws no wire or grid shape in it. It
+has a hard placement blockage and routing blockages on the block's own
+layers, M1 to M8, and none on M9 or Pad.
+
+The abstract blocks every layer that the block uses (M1 to M8 and the cell
+layers) over the whole outline except the square, and blocks nothing on M9
+or Pad. The chip places its monitor in the square and reaches it from M9,
+which crosses the block freely, with vias down through the square to the
+monitor's pins on any layer. The block's M8 straps stop at the square's
+edges, so the monitor takes its supply from the chip's M9 grid. The flow
+sets no halo around the outline.
 
 Symbol memory credits
 ---------------------

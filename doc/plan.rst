@@ -523,8 +523,9 @@ must be 48 767 um2 and the core, with the keep-out at 6% of it, about
 count the drawn one. We keep a margin of 2.16 um
 (eight M5 pitches) between the die and the core, and round the core to whole
 rows of 0.27 um and sites of 0.054 um with the die at 3:2.
-The outline was not changed for the gates, and the gated RTL starts at
-51.99% (run rel13b).
+The outline was not changed for the gates, nor for the keep-out, which is
+6% of the outline from release 1.4 on, as the requirements give it (Outline).
+The RTL of release 1.4 starts at 52.32% with that keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +537,11 @@ The outline was not changed for the gates, and the gated RTL starts at
    * - Core
      - 279.99 x 185.22 um = 51 860 um2 (686 rows of 5 185 sites)
    * - Keep-out
-     - 55.78 x 55.89 um = 3 118 um2 (6.0%), centered at 68% of the core's width and height
+     - 56.86 x 56.97 um = 3 239 um2 (6.0% of the outline), centered at 68% of the outline's width and height
    * - Macro area
      - 18 x 16.72 x 42 + 4 x 8.36 x 28 = 13 577 um2
    * - Utilization at start
-     - 25 358.6 / (51 860 - 3 118) = 52.0%
+     - 25 358.6 / (51 860 - 3 118) = 52.0% for the frozen RTL and the core-sized keep-out of the planning outline
    * - SRAM pair width
      - 2 x 16.72 + 12 (shared pin channel) = 45.44 um
 
@@ -548,8 +549,9 @@ Scan flops, taps, the clock trees and repair add to the placed area, so the
 placed utilization is higher (see runs/).
 
 The keep-out belongs to the chip's process and temperature monitor. It gets
-a hard placement blockage and a routing blockage on every layer of the block,
-and the power grid stops at its edge. The rows stop 1.08 um (four rows, 20
+a hard placement blockage and a routing blockage on every layer of the block
+(M1 to M8) and none above, and the power grid stops at its edge. The chip
+reaches the monitor from M9. The rows stop 1.08 um (four rows, 20
 sites) short of it. The global router's cells along its edges keep only a
 few tracks (four along the south edge), and cells placed right against the
 edge overflowed them.
