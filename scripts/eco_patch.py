@@ -418,13 +418,16 @@ def main():
     parser.add_argument('--least-care', type=int, default=64, help='patterns on which a patch point must matter')
     parser.add_argument('--least-sampled', type=int, default=8,
                         help='patterns on which a matched net must take each of its values')
-    parser.add_argument('--avoid', nargs='*', default=[], help='nets of the routed netlist never matched')
+    parser.add_argument('--avoid', nargs='*', action='extend', default=[], help='nets of the routed netlist never matched')
+    parser.add_argument('--at-endpoint', nargs='*', default=[],
+                        help='changed endpoints (cell patterns) patched at their own input, never further back')
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--first-seed', type=int, default=1, help='seed of the first search')
     parser.add_argument('--retries', type=int, default=3, help='searches on new values after a failed check')
+    parser.add_argument('--check-rounds', type=int, default=100, help='rounds of the check on drawn densities')
     arguments = parser.parse_args()
 
     routed_netlist = Netlist(arguments.routed)
@@ -662,11 +665,18 @@ def main():
     patches = []
     remaining = set(changed_list)
     changed_set = set(changed_list) | reached
+    # A point further back is chosen on the patterns where its value matters, and for a register
+    # read through a rare address decode those patterns can miss a case. Such endpoints take their
+    # whole new input instead.
+    def at_endpoint(key):
+        return any(fnmatch.fnmatch(key[0], pattern) for pattern in arguments.at_endpoint)
+
     while remaining:
         if len(patches) > 2 * len(changed_set):
             sys.exit('no patch found after %d patch points, %d endpoints left' % (len(patches), len(remaining)))
+        listed = sorted(key for key in remaining if at_endpoint(key))
         reach = defaultdict(set)
-        for key in remaining:
+        for key in [] if listed else remaining:
             frontier = {endpoint_net(key)}
             for _ in range(arguments.depth):
                 following = set()
@@ -689,7 +699,7 @@ def main():
             ends = [key for key in ends if key in routed_points]
             # Only nets that reach changed endpoints alone are patched, so that no other endpoint
             # rests on how well the random patterns sample it.
-            if not ends or any(key not in changed_set for key in ends):
+            if not ends or any(key not in changed_set or at_endpoint(key) for key in ends):
                 continue
             good = {}
             for forced_value in (0, 1):
@@ -741,7 +751,7 @@ def main():
             if gain > 0 and (best is None or (gain, -cost) > (best[0], best[1])):
                 best = (gain, -cost, net, choice, fixed, inverted)
         if best is None:
-            key = sorted(remaining)[0]
+            key = listed[0] if listed else sorted(remaining)[0]
             best = (1, 0, endpoint_net(key), changed_points[key], {key}, 0)
         _, _, net, choice, fixed, inverted = best
         copied = len(cells_out) + len(added)
@@ -827,6 +837,29 @@ def main():
     wrong = [key for key, net in changed_points.items()
              if key not in patched_points
              or not np.array_equal(changed_check.value(net), patched_design.value(patched_points[key]))]
+
+    # The search's values keep buses small so that low addresses decode, and so never decode a high
+    # one (a read of STREAM_CFG[28], say). The changed endpoints are therefore checked again on
+    # rounds in which every register and input bit has a density of its own, drawn anew each round.
+    for check_round in range(arguments.check_rounds if not wrong else 0):
+        draw = np.random.default_rng([arguments.seed, 1000 + check_round])
+        round_sources = {}
+
+        def round_source(key):
+            if key not in round_sources:
+                density = draw.choice([0.02, 0.1, 0.3, 0.5, 0.7, 0.9, 0.98])
+                bits = draw.random(WORDS * 64) < density
+                round_sources[key] = np.packbits(bits, bitorder='little').view(np.uint64)
+            return round_sources[key]
+        patched_design = Design(patched, library, constants, round_source)
+        changed_check = Design(changed_netlist, library, constants, round_source)
+        wrong = [key for key in sorted(changed_set)
+                 if not np.array_equal(changed_check.value(changed_points[key]),
+                                       patched_design.value(patched_points[key]))]
+        if wrong:
+            print('check round %d: the patch differs at %d endpoints, first %s/%s'
+                  % ((check_round, len(wrong)) + wrong[0]), flush=True)
+            break
     if wrong:
         false_matches = [(net, target) for net, target in sorted(mapped.items())
                          if not np.array_equal(changed_check.value(net), patched_design.value(target))]

@@ -14,7 +14,13 @@ export ECO_SETUP_MARGIN
 
 ECO_INPUTS = $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco.mk scripts/eco_patch.py $(FLOW_LIB)/clock_tree.tcl \
     $(sort $(wildcard eco/*.patch)) tools/synth.tcl
-eco_KEY := $(call content_key,$(final_KEY) $(LAYOUT_VALUES) $(HOLD_BUFFERS) $(HOLD_SLACK_MARGIN),$(ECO_INPUTS))
+# The AHB read data pass address decodes that the patch's values seldom meet, so a patch point
+# further back was right on every value drawn and wrong on a read of STREAM_CFG[28] while the
+# override bit is set (release 1.4). They take their whole new input. A net is matched once each of
+# its values was seen four times, since the patch's check on drawn densities bars chance matches,
+# and with eight the copy took 381 gates, too many for the change's budget of 400 cells.
+ECO_PATCH_ARGS = --at-endpoint 'u_regs/ahb_hrdata*' --least-sampled 4
+eco_KEY := $(call content_key,$(final_KEY) $(LAYOUT_VALUES) $(HOLD_BUFFERS) $(HOLD_SLACK_MARGIN) $(ECO_PATCH_ARGS),$(ECO_INPUTS))
 eco_STAMP := $(ECO_DIR)/stamps/final.$(eco_KEY)
 
 # The changed RTL is synthesized with the same script and settings as revision A.
@@ -33,7 +39,7 @@ $(eco_STAMP): $(final_STAMP) $(views_STAMP) | eco_synth
 	   || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }; \
 	 python3 scripts/eco_patch.py --routed $(ECO_DIR)/routed.v --changed $(ECO_SYNTH) --liberty $(LAYOUT_LIB_FILES) \
 	   --constant $(EQUIV_CONSTANTS) --ignore-ports '$(SCAN_OUT)*' \
-	   --tcl $(ECO_DIR)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.txt > $(ECO_LOGS)/eco_patch.log 2>&1 \
+	   --tcl $(ECO_DIR)/eco_patch.tcl --report $(ECO_REPORTS)/eco_patch.txt $(ECO_PATCH_ARGS) > $(ECO_LOGS)/eco_patch.log 2>&1 \
 	   || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }; \
 	 IN_DB=$(BUILD_DIR)/final.odb OUT_DB=$(ECO_DIR)/final ECO_PATCH=$(ECO_DIR)/eco_patch.tcl A_SPEF_DIR=$(VIEW_DIR) \
 	   A_CHAINS=$(REPORT_DIR)/scan_chains_ordered.txt REPORT_DIR=$(ECO_REPORTS) \
