@@ -301,6 +301,36 @@ hand.
      - 0
      - 27 856
      - `memory clock gates <memory-clock-gating.rst>`_
+   * - e2 (revision A)
+     - 1155fa1 and the keep-out of e2dcf63
+     - working build with the mended RTL and the outline-sized keep-out: global route 8 tracks over, detailed route clean in 91 s; sign-off slack check +28.8 / +14.9
+     - +28.8
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 097
+     - `fault mends <fault-mends.rst>`_
+   * - rel14 (revision A)
+     - e2dcf63
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, GDS equal to e2's
+     - +28.8
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 097
+     - `fault mends <fault-mends.rst>`_
+   * - rel14 (revision B)
+     - e2dcf63
+     - the ECO in the same run: SIGNOFF FAIL (27 passed), equiv and rtl fail at ``ahb_hrdata[16]``; stopped before ``make release``
+     - +29.1
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 121
+     - `fault mends <fault-mends.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
