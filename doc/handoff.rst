@@ -3,9 +3,11 @@ Machakos-CUC hand-off
 
 The block ``cuc`` (top module ``cuc_top``) goes to chip integration in two
 revisions. Revision A is the design frozen at commit 5e987ef with the clock
-gates of its 256x64 memory macros (the plan, Clocks), which match the frozen
-RTL at every output in every cycle of every bench run (``make
-compare_frozen``). Revision B is revision A with
+gates of its 256x64 memory macros (the plan, Clocks) and the three mends of
+release 1.4 (the cutoff's invalidation, the late rule at eight slots and the
+numerology taken at the header). It matches the frozen RTL at every output in
+every cycle of every bench run with the mends' directed cases left out
+(``make compare_frozen``). Revision B is revision A with
 the late change, the beam override enable of the late change's specification
 (Machakos-CUC late change (revision B)), made by an ECO on revision A's
 routed database. The ECO changes cells and wires inside the outline only.
@@ -109,8 +111,8 @@ arrival, which is where the port budgets count from (the plan, Ports). These
 files time the block alone, and the level above budgets its own side.
 
 The netlist is written from the final database and contains every instance
-of the layout, with fill (657 486) and taps (7 448) (revision A, final DEF
-of run rel13d). The GDS is the final DEF streamed with the kit's layer map and cell
+of the layout, with fill (644 078) and taps (7 449) (revision A, final DEF
+of run rel14b). The GDS is the final DEF streamed with the kit's layer map and cell
 layouts. The kit has no layout for the ``fakeram_256x64`` and
 ``fakeregfile_64x64`` macros, and they stay empty cells in both GDS files.
 
@@ -121,7 +123,7 @@ The outline is 284.31 x 189.54 um and the core sits 2.16 um inside it on
 every side (the plan, Floorplan). The pins below are read from the final DEF
 of run rel12 (commit c340092, release 1.2). Release 1.3 draws every signal
 pin from a table generated from that DEF (the plan, Ports), and the
-floorplan check of run rel13d found every port of both revisions on its
+floorplan check of run rel14b found every port of both revisions on its
 table entry, so the pins are those of release 1.2. Positions are in um from
 the outline's south-west corner. West and east pins stay between the north and south macro rows, from
 y = 56.16 to 133.38 um, where the router can reach them.
@@ -206,9 +208,9 @@ sources: 109 points on ``VDD`` and 107 on ``VSS``, each at the centre of a
 strap (``VDD`` at x = 21, y = 11.56 um for the first). The points at x = 181
 and 221 um that would fall on the keep-out's rows are left out. The points
 are written by ``make power_sources`` from the grid into the sign-off's
-power configuration (signoff/cuc_power.toml). With them, run rel13d's
-sign-off (commit b6124a9) gave revision A a static drop of 2.27% on ``VDD``
-and 2.22% on ``VSS`` against the limit of 3% (21 mV), with the worst point
+power configuration (signoff/cuc_power.toml). With them, run rel14b's
+sign-off (commit 955d271) gave revision A a static drop of 2.32% on ``VDD``
+and 2.27% on ``VSS`` against the limit of 3% (21 mV), with the worst point
 at a delay-line macro. The chip's own drop up to these points
 comes on top of that.
 
@@ -266,13 +268,14 @@ ECO, comparison and equivalence
 
 The ECO is ``flow/cuc/eco.tcl`` with the patch that ``scripts/eco_patch.py``
 computes from revision A's routed netlist and revision B's synthesis, run by
-``make eco``. On revision A's final database of release 1.3.1 (run rel13d,
-commit b6124a9) it adds 379 cells that stay in the layout, removes 87 and
-reroutes 588 nets, by its own summary, and the sign-off's frozen check
-counts 380 cells added or moved (379 added, 1 moved; The late change on the
-routed database). ``make
-equiv_eco`` proves revision B's routed netlist equivalent to the changed
-RTL. The cycle comparison (``make compare``) matches revision A in every
+``make eco``. On revision A's final database of run rel14b (commit 955d271)
+it adds 389 cells that stay in the layout, removes 118 and reroutes 608
+nets, by its own summary, and the sign-off's frozen check counts 392 cells
+added or moved. The AHB read data registers take their whole new input, and
+the patch is checked on drawn densities before it is applied (run record
+*Fault mends and the monitor keep-out*). ``make equiv_eco`` proves revision
+B's routed netlist equivalent to the changed RTL (EQUIVALENT on a working
+build of the same sources). The cycle comparison (``make compare``) matches revision A in every
 cycle of all twelve bench runs with the bit clear. With the bit set it
 explains every difference, eleven runs cycle by cycle and ``random +seed=2``
 by transactions from the cycle where revision B falls behind for want of a
@@ -292,17 +295,17 @@ GDS checksums
      - SHA-256
    * - A
      - ``build/cuc/final.gds``
-     - ``94373dc2adfa2f3b549431c6c41682f2b9c2d7499e0958ffd18f1db7d287431b``
+     - ``cfa4b46625de26fa70cb2c2010e4ea3bee2a64ba61badfaed692731098621418``
    * - B
      - ``build/cuc_eco/final.gds``
-     - ``e3a9f4027595263f8a1cb57faef5bf4afd1cfd427e374d3f6874a1cf7937b9a0``
+     - ``340bd06cf3cfae053a4ffc0fb46fdcfcf3e04662b2d0ba959bb0f14380c73923``
 
-Each value is the SHA-256 of the file that ``make signoff`` of release 1.3.1
-built and judged (run rel13d, from a clean clone of commit b6124a9; Releases,
-Release 1.3.1), and that ``make release`` judged on the same build. The GDS is
-written without the time of writing, so a build from the same sources gives
-the same file. A working build of both revisions from the same commit at the
-same thread count gave the same checksums. The files of release 1.3
-(``74714a7e...fa66`` and ``0e6aa4ad...6afc``), of release 1.2
+Each value is the SHA-256 of the file that ``make signoff`` built and judged
+in run rel14b, from a clean clone of commit 955d271. The release bars passed on revision A and have not yet run on revision B, so these files are not yet a release. The GDS
+is written without the time of writing, so a build from the same sources
+gives the same file. A second clean clone of the same commit gave the same
+checksums, and revision A's equals that of the working build e2. The files
+of release 1.3.1 (``94373dc2...431b`` and ``e3a9f402...b9a0``), of release
+1.3 (``74714a7e...fa66`` and ``0e6aa4ad...6afc``), of release 1.2
 (``b30d3953...8f4b`` and ``1ecc68ff...1e25``) and of release 1.1 are listed
 in Releases.

@@ -196,3 +196,19 @@ take their whole new input (``--at-endpoint``), and a net is matched once
 each of its values was seen four times. The check then barred one net that
 had matched by chance, and the patch passed. Barred nets had been lost on
 each restart (the option kept only its last list), which is mended as well.
+
+Run rel14b
+----------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` ran from a
+clean clone of commit 955d271. Revision A ended with SIGNOFF PASS (28
+passed) and our own checks 5 of 5. A ``make release`` started beside it in a
+second clean clone of the same commit, and with both sign-offs running the
+kernel killed a 13.5 GB process of revision B's sign-off for want of memory.
+Run one sign-off at a time. The release bars of revision A also failed there
+on the record check, since that clone held release 1.3.1's figures. With
+run rel14b's figures copied in, ``signoff run signoff/cuc.toml --release``
+gave SIGNOFF PASS (29 passed). ``make signoff_eco`` then signed off revision
+B on rel14b's build: SIGNOFF PASS (29 passed), setup +29.6 ps, hold +14.9 ps,
+392 cells added or moved, drop 2.32% and 2.27%. Both clones built the same
+GDS files. Revision B's release bars have not run.
