@@ -212,3 +212,29 @@ gave SIGNOFF PASS (29 passed). ``make signoff_eco`` then signed off revision
 B on rel14b's build: SIGNOFF PASS (29 passed), setup +29.6 ps, hold +14.9 ps,
 392 cells added or moved, drop 2.32% and 2.27%. Both clones built the same
 GDS files. Revision B's release bars have not run.
+
+Run rel14c
+----------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran once from
+a clean clone of commit 3ff3288, whose sources are those of commit 955d271,
+with an empty build folder and nothing else running beside it (104
+minutes). ``make release`` then ran on the same build (79 minutes; it
+rebuilt nothing).
+
+::
+
+   cuc:     SIGNOFF PASS cuc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed
+   cuc_eco: SIGNOFF PASS cuc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff: 5 passed, 0 failed
+   release: SIGNOFF PASS cuc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: SIGNOFF PASS cuc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The recorded figures are byte-equal to run rel14b's (runs/signoff.csv), and
+both GDS files equal rel14b's. Revision B's own clock check, which had not
+finished in run rel14b, passed here. The release's record check compared 17
+figures of revision A and 18 of revision B. ``make cell_report`` and ``make
+loop_report`` on this build give revision B 88 648 routed cells, 3 411 hold
+buffers and +45.1 ps on the window's own worst path at SS (``fallen[1]``),
+and revision A the figures of build e2 above.

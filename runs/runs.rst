@@ -331,6 +331,46 @@ hand.
      - 0
      - 28 121
      - `fault mends <fault-mends.rst>`_
+   * - rel14b (revision A)
+     - 955d271
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, GDS equal to e2's; release bars in a second clone: SIGNOFF PASS (29 passed)
+     - +28.8
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 097
+     - `fault mends <fault-mends.rst>`_
+   * - rel14b (revision B)
+     - 955d271
+     - the ECO in the same run, killed for want of memory beside a second sign-off; ``make signoff_eco`` again: SIGNOFF PASS (29 passed, 392 ECO cells)
+     - +29.6
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 122
+     - `fault mends <fault-mends.rst>`_
+   * - rel14c (revision A)
+     - 3ff3288 (sources of 955d271)
+     - ``make signoff`` with ``--record`` from a clean clone: SIGNOFF PASS (28 passed), own checks 5 of 5, figures and GDS equal to rel14b's; ``make release``: SIGNOFF PASS (29 passed)
+     - +28.8
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 097
+     - `fault mends <fault-mends.rst>`_
+   * - rel14c (revision B)
+     - 3ff3288 (sources of 955d271)
+     - the ECO in the same run: SIGNOFF PASS (29 passed, 392 ECO cells), own checks 5 of 5, GDS equal to rel14b's; ``make release``: SIGNOFF PASS (30 passed)
+     - +29.6
+     - 0
+     - +14.9
+     - 8
+     - 0
+     - 28 122
+     - `fault mends <fault-mends.rst>`_
 
 Checks outside the flow have records of their own: `mutants 16 and 24
 <surviving-mutants.rst>`_ and `timing views without wires
