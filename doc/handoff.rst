@@ -274,8 +274,8 @@ nets, by its own summary, and the sign-off's frozen check counts 392 cells
 added or moved. The AHB read data registers take their whole new input, and
 the patch is checked on drawn densities before it is applied (run record
 *Fault mends and the monitor keep-out*). ``make equiv_eco`` proves revision
-B's routed netlist equivalent to the changed RTL (EQUIVALENT on a working
-build of the same sources). The cycle comparison (``make compare``) matches revision A in every
+B's routed netlist equivalent to the changed RTL (EQUIVALENT on run
+rel14b's database, whose GDS equals run rel14c's). The cycle comparison (``make compare``) matches revision A in every
 cycle of all twelve bench runs with the bit clear. With the bit set it
 explains every difference, eleven runs cycle by cycle and ``random +seed=2``
 by transactions from the cycle where revision B falls behind for want of a
@@ -301,10 +301,12 @@ GDS checksums
      - ``340bd06cf3cfae053a4ffc0fb46fdcfcf3e04662b2d0ba959bb0f14380c73923``
 
 Each value is the SHA-256 of the file that ``make signoff`` built and judged
-in run rel14b, from a clean clone of commit 955d271. The release bars passed on revision A and have not yet run on revision B, so these files are not yet a release. The GDS
-is written without the time of writing, so a build from the same sources
-gives the same file. A second clean clone of the same commit gave the same
-checksums, and revision A's equals that of the working build e2. The files
+in run rel14c, from a clean clone of commit 3ff3288 (the sources of commit
+955d271), and on which ``make release`` passed the release bars of both
+revisions. These are the files of release 1.4. The GDS is written without
+the time of writing, so a build from the same sources gives the same file.
+Two clean clones of commit 955d271 (run rel14b and its release clone) gave
+the same checksums, and revision A's equals that of the working build e2. The files
 of release 1.3.1 (``94373dc2...431b`` and ``e3a9f402...b9a0``), of release
 1.3 (``74714a7e...fa66`` and ``0e6aa4ad...6afc``), of release 1.2
 (``b30d3953...8f4b`` and ``1ecc68ff...1e25``) and of release 1.1 are listed

@@ -5,6 +5,96 @@ A release of Machakos-CUC is a tagged commit of this repository. Each note
 below keeps what the release delivered, the runs that judged it and what was
 open at the time, newest first.
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit tagged ``v1.4``. It mends three faults of release
+1.3.1's RTL against the interface specification (*Machakos-CUC ports and
+registers*) and sizes the monitor keep-out from the outline, and delivers
+both revisions laid out and signed off again (run record *Fault mends and
+the monitor keep-out*):
+
+* A cutoff invalidates its buffer's tree for every header and close
+  accepted from the next cycle on, also while it waits in the block behind
+  a build or the descriptor queue (commit 1155fa1).
+* A PRB of a slot eight apart from the stream's last close is not late; such
+  a close is still ignored (commit 7805b10).
+* Every PRB of a section is placed with the numerology, offset and PRB count
+  that its header met (commit 1155fa1).
+* The keep-out is a square of 6.01% of the outline, 56.86 x 56.97 um,
+  centred at 68.0% and 68.2% of the outline's width and height, blocked on
+  the block's layers M1 to M8 and open above, in the floorplan and in the
+  abstract (commit e2dcf63).
+
+The bench's ``faults`` cases fail on release 1.3.1's RTL with 92 failures
+and pass on release 1.4's. Over the twelve bench runs with ``+no_faults``,
+revision A's RTL equals release 1.3.1's and the frozen RTL at every output in
+every cycle; ``make compare`` of the two revisions passes 24 of 24. The
+period, limits, uncertainties, 5% OCV, the flow's hold margin, the outline
+and the pins are those of release 1.3.1. Revision B's ECO patch is checked
+on drawn densities after run rel14 found it wrong at ``ahb_hrdata[16]``
+(commit 955d271).
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran once from
+a clean clone of commit 3ff3288, with an empty build folder (run rel14c,
+104 minutes). It ended with SIGNOFF PASS for revision A (28 passed) and
+for revision B (29 passed), the record check writing the moved figures,
+and all 5 of our own checks passed on each. ``make release`` then ran on
+the same build (79 minutes; it rebuilt nothing) and gave SIGNOFF PASS
+for revision A (29 passed, the record check comparing all 17 figures) and for revision B (30 passed, record 18 of 18). The figures that
+run rel14c recorded are byte-equal to run rel14b's, in runs/signoff.csv
+(commit c697eda).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 (A, B)
+     - Release 1.4 (A, B)
+   * - Workload power at TT (macros' part an estimate)
+     - 114.10, 114.10 mW
+     - 114.57, 114.57 mW
+   * - Routed cells, taps, fill and macros left out
+     - 86 181, 86 473
+     - 88 377, 88 648
+   * - Hold buffers
+     - 2 369, 2 389
+     - 3 407, 3 411
+   * - Clock buffers and inverters
+     - 1 404, 1 404
+     - 1 415, 1 415
+   * - Setup at SS, hold at FF
+     - +36.8/+16.9, +36.2/+16.9 ps
+     - +28.8/+14.9, +29.6/+14.9 ps
+   * - Active window's own worst path at SS
+     - +59.1, +48.4 ps
+     - +45.1, +45.1 ps
+   * - ECO cells added and moved
+     - 380
+     - 392
+
+Power, routed cells and ECO cells are the sign-off's figures of run rel14c;
+hold buffers, clock buffers and the window's path come from ``make
+cell_report`` and ``make loop_report`` on run rel14c's build and sign-off
+reports. The GDS checksums of run rel14c are in the hand-off (GDS
+checksums), revision A ``cfa4b466...1418`` and revision B
+``340bd06c...3923``; two clean clones of commit 955d271 (run rel14b and its
+release clone) built the same files. The tagged commit's sources equal
+those of commit 955d271; what changed since is docs, the recorded figures,
+the pictures and an equivalence excerpt.
+
+Open at this release: routed cells 1 574 above release 1.2's 86 803 in
+revision A, a bound that release 1.3.1 met, with hold buffers up by 1 038
+(1 057 at functional D pins on paths from an input port) and 32 at macro
+inputs (release 1.3.1: 8), from the new placement; global routing ends 8
+tracks over, which the detailed router clears, and the guard stands at 8;
+the active window's margin, +45.1 ps against the plan's 100 ps; no test of a
+cutoff taken while its own buffer builds another slot, of a header within 40
+cycles of a setting write, or of a cutoff or close in the middle of a
+section, where the model checks a PRB against the tree at its own beat. The
+known weaknesses of release 1.3.1 otherwise stand (README, Known
+weaknesses).
+
 Release 1.3.1
 -------------
 
