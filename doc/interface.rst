@@ -356,9 +356,9 @@ and ``UP_MISSING`` grows by the number of grid PRBs that the stream's tree
 for T allocates at symbol y (the union of its intervals there) less the
 number of PRBs written for (T, y) (never below zero, and PRBs written for
 (T, y) under an earlier tree of that slot number count as written). With no
-ready tree for T, nothing is allocated. With no PRB of (T, y) received,
-nothing was written, so every allocated PRB counts as missing. A close also
-ends the received marks of its symbol.
+tree for T ready when the close was accepted, nothing is allocated. With no
+PRB of (T, y) received, nothing was written, so every allocated PRB counts
+as missing. A close also ends the received marks of its symbol.
 
 A close takes effect in beat order, within 19 cycles of its acceptance under
 the conditions of the latency bound. A C-plane beat of its slot taken before
@@ -395,8 +395,8 @@ The U-plane input takes the first beat of a section only while the block
 holds a credit beyond those held for the PRBs between the delay line and the
 east port, and while the PRBs ahead of it can reach the east port within the
 latency bound. The other beats of a section are taken while the delay line
-has room. With no credit the input takes no first beat at all, and with one
-it takes one section. Nothing is lost.
+has room. With no credit the input takes no first beat at all. Nothing is
+lost.
 
 ``sm_init`` is high from the second ``core_clk`` edge after ``core_rst_n``
 falls until the core leaves reset. While it is high the memory must drop

@@ -338,7 +338,10 @@ rising clock edge. A gated macro sees no edge in such a cycle, so its words
 and ``rd_out`` hold, which is one of the values that x allows. Our simulation
 model of the macro already holds ``rd_out`` at an edge with ``ce_in`` low, so
 the gated RTL and the frozen RTL of commit 5e987ef give the same outputs in
-every cycle, which ``make compare_frozen`` checks over every bench run.
+every cycle. ``make compare_frozen`` checks revision A's RTL against the
+frozen RTL over every bench run with the directed cases of release 1.4's
+mends left out (``+no_faults``), since the mends change the outputs there
+(Floorplan).
 
 Our own clock check holds the macros' mean clock arrival within 40 ps after
 the port registers' and within a lead bound ahead of it, at SS and at FF. The
@@ -511,11 +514,15 @@ Floorplan
 
 The RTL was frozen at commit 5e987ef. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-one change since is the clock gates of the 256x64 macros (commit 0e13b22,
-for the power report of release 1.2), and revision A is the frozen RTL with
-those gates. The outline is a rectangle of 3:2, fixed at RTL freeze from 52%
-utilization at start. Utilization at start is the synthesized standard-cell area plus
-the macro area, over the core area less the keep-out. The frozen RTL
+changes since are the clock gates of the 256x64 macros (commit 0e13b22, for
+the power report of release 1.2) and the three mends of release 1.4
+(commits 7805b10 and 1155fa1, for directed cases of the ranks run that
+failed): a cutoff invalidates its tree from the cycle after its acceptance,
+a PRB of a slot eight apart from the last close is not late, and a
+section's numerology is taken at its header. Revision A is the frozen RTL
+with those changes. The outline is a rectangle of 3:2, fixed at RTL freeze
+from 52% utilization at start. Utilization at start is the synthesized
+standard-cell area plus the macro area, over the core area less the keep-out. The frozen RTL
 synthesized to 11 782.0 um2 of standard cells. With the macros at their
 drawn size (13 576.6 um2) that is 25 358.6 um2, so the core less the keep-out
 must be 48 767 um2 and the core, with the keep-out at 6% of it, about
@@ -523,9 +530,8 @@ must be 48 767 um2 and the core, with the keep-out at 6% of it, about
 count the drawn one. We keep a margin of 2.16 um
 (eight M5 pitches) between the die and the core, and round the core to whole
 rows of 0.27 um and sites of 0.054 um with the die at 3:2.
-The outline was not changed for the gates, nor for the keep-out, which is
-6% of the outline from release 1.4 on, as the requirements give it (Outline).
-The RTL of release 1.4 starts at 52.32% with that keep-out.
+The outline was not changed for the gates, the mends or the keep-out, which
+is 6% of the outline from release 1.4 on, as the requirements give it (Outline).
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +547,7 @@ The RTL of release 1.4 starts at 52.32% with that keep-out.
    * - Macro area
      - 18 x 16.72 x 42 + 4 x 8.36 x 28 = 13 577 um2
    * - Utilization at start
-     - 25 358.6 / (51 860 - 3 118) = 52.0% for the frozen RTL and the core-sized keep-out of the planning outline
+     - 25 439.8 / (51 860 - 3 239) = 52.32% for the RTL of release 1.4 (11 863.2 um2 of standard cells and the macros' 13 576.6 um2) and the keep-out above (floorplan of run rel14c)
    * - SRAM pair width
      - 2 x 16.72 + 12 (shared pin channel) = 45.44 um
 
